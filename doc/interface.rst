@@ -1,0 +1,220 @@
+Biebrza-DMS interface
+=====================
+
+The block has two clock domains. The pixel domain (pix_clk) takes a raw
+AXI4-Stream on the west edge and returns RGB on an AXI4-Stream on the east
+edge. The fabric domain (fab_clk) passes the fabric's statistics return bus
+from the south edge to the north edge. No signal crosses between the domains.
+Everything below is as seen at the ports, cycle by cycle where it matters, so
+that a testbench can check it without looking inside.
+
+Ports
+-----
+
+==================  ===  =====  ========  =====  ==============================================
+Port                Dir  Width  Clock     Edge   Use
+==================  ===  =====  ========  =====  ==============================================
+pix_clk             in   1                west   pixel clock, 1.0 GHz
+pix_rst_n           in   1      pix_clk   west   synchronous reset, active low
+raw_tdata           in   16     pix_clk   west   pixel in [11:0], or a configuration word
+raw_tuser           in   2      pix_clk   west   [0] first pixel of a frame, [1] configuration word
+raw_tlast           in   1      pix_clk   west   last pixel of a line
+raw_tvalid          in   1      pix_clk   west
+raw_tready          out  1      pix_clk   west   registered
+rgb_tdata           out  36     pix_clk   east   R [35:24], G [23:12], B [11:0], or an echo in [15:0]
+rgb_tuser           out  2      pix_clk   east   [0] first pixel of a frame, [1] echo
+rgb_tlast           out  1      pix_clk   east   last pixel of a line
+rgb_tvalid          out  1      pix_clk   east   registered
+rgb_tready          in   1      pix_clk   east   load enable of the output register
+fab_clk             in   1                south  fabric clock, 1.0 GHz, asynchronous to pix_clk
+fab_rst_n           in   1      fab_clk   south  synchronous reset, active low
+stat_in_data        in   256    fab_clk   south  statistics bus from the fabric
+stat_in_side        in   32     fab_clk   south  its sideband
+stat_out_data       out  256    fab_clk   north  the same bus, two cycles later
+stat_out_side       out  32     fab_clk   north  its sideband, two cycles later
+scan_en             in   1      both      north  shift enable, and the clock gates' test enable
+scan_pix_in         in   K      pix_clk   north  pixel-domain scan inputs (K = 20)
+scan_pix_out        out  K      pix_clk   north  pixel-domain scan outputs
+scan_fab_in         in   1      fab_clk   north  fabric-domain scan input
+scan_fab_out        out  1      fab_clk   north  fabric-domain scan output
+==================  ===  =====  ========  =====  ==============================================
+
+A word moves on either stream in a cycle where tvalid and tready are both high
+at the rising edge. scan_en is held low in functional operation.
+
+Raw stream
+----------
+
+A word with raw_tuser[1] low is a pixel, with its value in raw_tdata[11:0];
+raw_tdata[15:12] is ignored. A word with raw_tuser[1] high is a configuration
+word.
+
+Configuration words
+~~~~~~~~~~~~~~~~~~~
+
+Bits [15:13] of a configuration word select a register and bits [12:0] carry
+the value.
+
+======  =================  ===============================================  ============
+Select  Register           Value taken                                      Default
+======  =================  ===============================================  ============
+0       stripe width W     value with bit 0 cleared, limited to 32 to 512    512
+1       frame height H     value limited to 8 to 8191                        1024
+2       pattern phase      row offset [5:3], column offset [2:0]; 6 and 7    0, 0
+                           are taken as 0 and 1
+3       cleanup enable     bit p enables pass p (bits from P up ignored)     all passes on
+4 to 7  none               echoed only
+======  =================  ===============================================  ============
+
+Every configuration word is taken when it arrives and echoed. The value goes to
+a pending copy of its register, so a later word to the same register replaces
+an earlier one. The pending copies become active at the next frame start, so a
+word never changes the frame in progress.
+
+An echo is a word on the RGB stream with rgb_tdata[15:0] equal to the
+configuration word, rgb_tdata[35:16] zero, rgb_tuser equal to the word's
+raw_tuser (so rgb_tuser[1] is high) and rgb_tlast equal to its raw_tlast.
+Echoes wait in a queue of four and leave in the order their words were taken.
+An echo joins the output in the first cycle in which the pipeline advances and
+delivers no pixel, so its place among the pixels of the frame in progress is
+free. Two things are fixed: an echo follows every pixel of the frames that
+ended before its word was taken, and it precedes the first pixel of every frame
+that starts after its word was taken. While four echoes wait, raw_tready is
+low.
+
+Frames and lines
+~~~~~~~~~~~~~~~~
+
+Between frames, a pixel with raw_tuser[0] high starts a frame and becomes its
+pixel (0, 0); the pending configuration becomes active at that moment. A pixel
+that arrives between frames with raw_tuser[0] low is taken and dropped.
+
+Inside a frame, pixels fill each row from column 0 to W-1. The output framing
+holds in every case below:
+
+=========================  =================================================================
+Input                      Outcome
+=========================  =================================================================
+raw_tlast on column W-1    the row ends normally
+raw_tlast before W-1       short row: the row is padded with pixels of value 0 up to W-1
+no raw_tlast on W-1        long row: the row ends at W-1, and the pixels that follow are
+                           dropped up to and including the next one with raw_tlast
+raw_tuser[0] in a frame    early frame start: the pixel is taken and held, the frame in
+                           progress is completed with pixels of value 0 (rest of the row
+                           and all remaining rows), and after that frame has left the held
+                           pixel starts the next frame. This also applies while a long row's
+                           pixels are being dropped
+=========================  =================================================================
+
+After each row, the engine needs 4 + P empty slots to finish the right border
+of the row in every unit. A 16-cycle gap gives them at full rate. With a
+shorter gap raw_tready falls after the row's last pixel until the missing slots
+have passed. After the last row of a frame, the engine runs 4 + P flush rows of
+its own and then keeps advancing until the frame's last pixel has entered the
+output FIFO. raw_tready is low meanwhile.
+
+raw_tready
+~~~~~~~~~~
+
+raw_tready is a register. It is low when any of these holds, and high
+otherwise:
+
+- the pixel reset is active, or left less than two cycles ago (see Resets);
+- the input buffer cannot take another word, because the advance enable has
+  been low;
+- the row just ended and the 4 + P border slots have not all passed;
+- the engine is padding, flushing or draining a frame;
+- four echoes wait.
+
+RGB stream
+----------
+
+Pixels leave in raster order, exactly W per row and H rows per frame.
+rgb_tuser[0] is high on pixel (0, 0) and rgb_tuser[1] is low; rgb_tlast is
+high on column W-1. rgb_tdata holds R in [35:24], G in [23:12] and B in [11:0].
+The values are those of the reference model for the frame as completed by the
+rules above.
+
+rgb_tready is the load enable of the output register. Once rgb_tvalid is high,
+rgb_tvalid, rgb_tdata, rgb_tuser and rgb_tlast hold until the cycle of the
+transfer. After a transfer the next word follows in the next cycle when one is
+ready. No word is repeated or lost under any pattern of rgb_tready.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With rgb_tready high, the engine takes one pixel per cycle. A 512-pixel row
+followed by a 16-cycle gap takes 528 cycles in and 528 cycles out. A pixel
+leaves at most (4 + P) line periods plus 56 cycles after the cycle in which it
+was taken, where a line period is the source's time for one row including its
+gap.
+
+Statistics bus
+--------------
+
+stat_out_data and stat_out_side show stat_in_data and stat_in_side two cycles
+later: the value sampled at rising edge e leaves at stat_out after edge e + 1.
+Bit n of each bus keeps its position on both edges (see the floorplan in the
+specification).
+
+Resets
+------
+
+Each reset is synchronous and active low, and acts on its own domain alone.
+Let e0 be the first rising edge of the domain's clock that samples the reset
+low, e1 the edge after it, and er the first edge that samples it high again.
+
+Pixel reset:
+
+====================  ===========================================================
+When                  Seen at the ports
+====================  ===========================================================
+edge e0               a raw word taken here is dropped; an RGB transfer completes
+                      normally
+edge e1               a raw word taken here is dropped; an RGB transfer completes
+                      normally; the pixel logic is cleared
+after e1 until er+1   raw_tready and rgb_tvalid are low
+after er+1            raw_tready rises when the engine can take a word; the first
+                      word can be taken at edge er + 2
+====================  ===========================================================
+
+A pixel reset restores the configuration defaults, empties the pipeline, the
+output FIFO and the echo queue, and drops every word in flight. A frame that
+was in progress is abandoned: the next pixel with raw_tuser[0] starts a frame.
+The statistics bus is not disturbed. The shortest reset is one cycle low.
+
+Fabric reset:
+
+====================  ===========================================================
+When                  Seen at the ports
+====================  ===========================================================
+edge e1 to er         both bus stages are cleared; stat_out is zero after e1
+after er              stage 1 takes stat_in again from edge er + 1, so the first
+                      real value shows at stat_out after edge er + 2
+====================  ===========================================================
+
+The pixel streams are not disturbed by a fabric reset.
+
+Requests that meet
+------------------
+
+================================================  ================================================
+Case                                              Outcome
+================================================  ================================================
+configuration word inside a frame                 taken at once; echoed in the first empty output
+                                                  slot; active from the next frame start
+configuration word right after a frame's last     waits while raw_tready is low for the flush and
+pixel                                             drain; taken between frames; its echo follows
+                                                  the frame's last pixel
+more configuration words than the queue holds     raw_tready falls until an echo leaves; no word
+                                                  is lost
+early frame start during a short or long row      the early start wins: the row is padded and
+                                                  the frame completed
+rgb_tready low during the flush                   the flush and drain wait for the advance
+                                                  enable; raw_tready stays low
+echo ready while the FIFO is full                 the echo waits for room; pixels keep order
+pixel reset against a raw transfer                the word is dropped (edges e0 and e1)
+pixel reset against an RGB transfer               the transfer completes; later words are gone
+fabric reset during pixel traffic                 no effect on the pixel streams
+pixel reset during bus traffic                    no effect on the statistics bus
+================================================  ================================================

@@ -1,0 +1,382 @@
+Biebrza-DMS specification
+=========================
+
+Biebrza-DMS is the X-Trans demosaic engine of the camera processor. It takes a
+12-bit raw stripe, up to 512 pixels wide, on AXI4-Stream and returns 36-bit RGB
+at one pixel per cycle on a 1.0 GHz pixel clock. It is hardened as one flat
+ASAP7 block. The die carries two instances, each on its own vertical stripe.
+
+The method follows "Adaptive Homogeneity-Directed Demosaicing Algorithm"
+(Hirakawa and Parks), sections 3.2 to 3.5, extended from two directions to
+four: horizontal (H), vertical (V) and the two diagonals (D45, D135). For each
+pixel we build one full-colour candidate per direction, convert each candidate
+to a luminance and two opponent-chroma terms, score how homogeneous each
+candidate is around the pixel, pick the most homogeneous direction and clean
+the result with median passes on the colour differences.
+
+A second clock, the fabric clock, carries the fabric's 256-bit statistics
+return bus and its 32 sideband bits across the block through two register
+stages. Nothing joins that bus to the pixel logic.
+
+The ports, the stream rules and everything seen at the ports are in the
+interface specification (Biebrza-DMS interface, all sections). This document
+fixes the arithmetic, the pipeline, the memories, clocking and the floorplan.
+The reference model in ``model/`` implements the pixel arithmetic of this
+document bit for bit, and every expected result of the testbench comes from it.
+
+Parameters
+----------
+
+=====================  =========  ===========================================
+Name                   Value      Meaning
+=====================  =========  ===========================================
+``CLEANUP_PASSES``     2          number of median passes (P), 1 to 3
+``SCAN_PIX_CHAINS``    20         pixel-domain scan chains (K)
+stripe width (W)       32 to 512  even, set by a configuration word
+frame height (H)       8 to 8191  set by a configuration word
+=====================  =========  ===========================================
+
+P was set at the first synthesis to come nearest the planned 50,000 cells, and
+K so that no chain holds more than 800 flops with about 10% spare. The counts
+that decided both are in the runs record "First synthesis".
+
+Pixel processing
+----------------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift (floor for
+negative values), so ``(v + 2^(n-1)) >> n`` is division by ``2^n`` rounding
+half up. ``clamp12`` limits a value to 0 to 4095.
+
+Colour filter pattern
+~~~~~~~~~~~~~~~~~~~~~
+
+The sensor uses the 6x6 X-Trans pattern below, rows from the top. The
+configured pattern phase (row offset ``ro`` and column offset ``co``, each 0 to
+5) gives pixel (y, x) of the frame the colour ``PATTERN[(y + ro) mod 6][(x +
+co) mod 6]``.
+
+::
+
+    G G R G G B
+    G G B G G R
+    B R G R B G
+    G G B G G R
+    G G R G G B
+    R B G B R G
+
+Border rule
+~~~~~~~~~~~
+
+Every neighbourhood in the engine (the 5x5 raw window and the 3x3 windows of the
+later stages) reads outside the frame by mirroring without repeating the edge:
+index ``-1`` reads ``1``, ``-2`` reads ``2``, ``N`` reads ``N-2`` and ``N+1``
+reads ``N-3`` (N is the width or the height). A raw tap that is mirrored keeps
+the colour that the pattern gives its source pixel, not the colour of the
+position it stands in. Stripes are at least 32 pixels wide and frames at least
+8 lines high, so one reflection always lands inside the frame.
+
+Raw window
+~~~~~~~~~~
+
+For the pixel at (y, x), ``w(i, j)`` is the raw value of the tap at row offset i
+and column offset j (each -2 to 2) after mirroring, and ``k(i, j)`` its colour.
+The step of each direction, as (row, column), is H (0, 1), V (1, 0),
+D45 (-1, 1) and D135 (1, 1). The ring is the eight taps around the centre,
+listed in raster order: (-1,-1), (-1,0), (-1,1), (0,-1), (0,1), (1,-1), (1,0),
+(1,1).
+
+Green reference of a red or blue tap t: the green taps among its 4-neighbours
+taken in the order left, right, up, down; the first two are averaged,
+``(g1 + g2 + 1) >> 1``. Every red or blue pixel of the pattern has three green
+4-neighbours, and a mirror removes at most one of them, so there are always two.
+
+Directional green
+~~~~~~~~~~~~~~~~~
+
+If the centre is green, ``G_d = w(0,0)`` in every direction. Otherwise, along
+direction d with step s, each side (back, ``-s``; forward, ``+s``) contributes
+the first green tap at distance 1 or 2. Then:
+
+==========================  =====================================
+Nearest green, back/forward  G_d
+==========================  =====================================
+equal distances              ``(gb + gf + 1) >> 1``
+back at 1, forward at 2      ``(3 gb + gf + 2) >> 2``
+back at 2, forward at 1      ``(gb + 3 gf + 2) >> 2``
+only one side                that side's green
+==========================  =====================================
+
+This is the low-pass half of the paper's filterbank, section 3.2, equation (8),
+with weights set by the distance to each green. The pattern has no red or blue
+sample at distance 2 along most lines, so the high-pass term of the paper's
+Bayer filter has no X-Trans counterpart and is left out. Across all 36 phases
+and all border positions, one side always has a green within two taps (the
+model's own test enumerates them), so no other case exists.
+
+Red and blue from colour differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a colour X (red or blue): if the centre is X, ``X_d = w(0,0)``. Otherwise
+the samples are the first two X taps in the ring taken in the order ``+s``,
+``-s``, then the other six ring taps in raster order. With one such tap it is
+used twice; with none, ``X_d = G_d``. With samples p1 and p2::
+
+    diff = (w(p1) - gref(p1)) + (w(p2) - gref(p2))
+    X_d  = clamp12(G_d + ((diff + 1) >> 1))
+
+This is the paper's equation (11) with a two-tap low-pass filter on the
+difference image, taken along the direction first.
+
+Conversion
+~~~~~~~~~~
+
+Each candidate (R, G, B) maps to three tristimulus values through a fixed
+matrix whose rows sum to 1024, so each value stays within 12 bits::
+
+    X = (444 R + 385 G + 195 B + 512) >> 10
+    Y = (218 R + 732 G +  74 B + 512) >> 10
+    Z = ( 18 R + 112 G + 894 B + 512) >> 10
+
+The rows are the usual linear-RGB to XYZ rows normalised to the D65 white. Each
+value t goes through a 16-segment cube root, ``f(t) = base(k) + ((rise(k) *
+(t - start(k)) + 2^(n(k)-1)) >> n(k))``, where segment k covers ``start(k)`` to
+``start(k) + 2^n(k) - 1``:
+
+===  =======  ====  =====  =====
+k    start    n     base   rise
+===  =======  ====  =====  =====
+0    0        3     0      512
+1    8        3     512    133
+2    16       4     645    168
+3    32       5     813    211
+4    64       6     1024   266
+5    128      6     1290   187
+6    192      6     1477   148
+7    256      7     1625   235
+8    384      7     1860   188
+9    512      9     2048   532
+10   1024     9     2580   373
+11   1536     9     2953   297
+12   2048     9     3250   251
+13   2560     9     3501   220
+14   3072     9     3721   196
+15   3584     9     3917   178
+===  =======  ====  =====  =====
+
+``base(k)`` is ``round(4095 * (start(k) / 4095)^(1/3))`` and ``rise(k)`` the
+difference to the next segment's base (4095 after the last). From the three
+cube roots fx, fy and fz::
+
+    L = fy >> 2                                          (0 to 1023)
+    a = clamp((69 * (fx - fy) + 32) >> 6, -256, 255)
+    b = clamp((55 * (fy - fz) + 64) >> 7, -256, 255)
+
+L, a and b are all in steps of a quarter of fy. The factors 69/64 and 55/128
+are 500/116 and 200/116 of CIELAB, scaled to those steps, so distances in L and
+in the a-b plane are comparable as in the paper's section 2.
+
+Homogeneity score
+~~~~~~~~~~~~~~~~~
+
+For direction d, pixel n and a neighbour m (both mirrored into the frame), the
+distances use direction d's own candidates::
+
+    dL_d(n, m) = |L(n) - L(m)|
+    dC_d(n, m) = (a(n) - a(m))^2 + (b(n) - b(m))^2
+
+The thresholds follow the paper's section 3.5 over four directions. For each
+direction d with step s, take the larger distance to the two neighbours along
+s; each threshold is the smallest of these over the four directions::
+
+    epsL(n) = min over d of max(dL_d(n, n - s_d), dL_d(n, n + s_d))
+    epsC(n) = min over d of max(dC_d(n, n - s_d), dC_d(n, n + s_d))
+
+The count of direction d is the number of 4-neighbours m (left, right, up,
+down) with ``dL_d(n, m) <= epsL(n)`` and ``dC_d(n, m) <= epsC(n)``, 0 to 4.
+
+Direction pick
+~~~~~~~~~~~~~~
+
+Each direction's counts are summed over the 3x3 neighbourhood of the pixel
+(mirrored), 0 to 36. The direction with the largest sum wins; ties go to the
+first in the order H, V, D45, D135. The pixel's RGB is the winner's candidate.
+
+Cleanup
+~~~~~~~
+
+Each of the P passes takes the previous image. For every pixel, the 3x3
+neighbourhood (mirrored) gives nine values of ``R - G`` and nine of ``B - G``::
+
+    R' = clamp12(G + median(R - G))
+    B' = clamp12(G + median(B - G))
+    G' = G
+
+This is steps 1 and 2 of the paper's section 3.3. A pass whose cleanup enable
+bit is clear passes its input through unchanged, with the same latency.
+
+Pipeline
+--------
+
+Pixels move through one pipeline under a single advance enable. In a cycle
+with the enable high every stage moves one slot. A slot holds a pixel, a
+flush position or nothing. The enable follows the output FIFO alone, so an idle
+input cycle or a line gap enters as an empty slot and the pipeline keeps
+moving.
+
+Slot stream
+~~~~~~~~~~~
+
+Between units a slot carries these signals, all registered:
+
+==========  ==================================================================
+Signal      Meaning
+==========  ==================================================================
+valid       the slot holds a pixel or a flush position
+sof         the slot is row 0, column 0 of a frame
+eol         the slot is the last column (W-1) of its row
+data        the unit's payload
+==========  ==================================================================
+
+Rows count from the slot with sof. Rows H and above are flush rows: their data
+is ignored, but windows use them to emit the last rows of the frame. The input
+unit sends 4 + P flush rows after the last row of each frame.
+
+Window units
+~~~~~~~~~~~~
+
+The line store (radius R = 2), each candidate store, the selector's counts
+store and each cleanup pass (R = 1) are window units. A window unit holds the
+last 2R rows in its SRAM and forms the (2R+1) x (2R+1) neighbourhood, mirrored
+as the border rule says. It emits the centre (y, x) in the slot where input
+(y + R, x + R) arrives. For the last R columns of a row it uses the first R
+empty slots after the slot with eol. So the unit delays every pixel by R rows
+plus R slots, and it emits nothing for its first R input rows. Of the flush
+rows it receives, the first R carry its last real rows, and it passes the rest
+on as flush rows. Summed over the chain, R is 2 + 1 + 1 + P = 4 + P, which is
+why the input unit sends 4 + P flush rows and leaves at least 4 + P empty slots
+after each row.
+
+A unit may carry a side field with its data that bypasses the SRAM. The side
+field of input (y + R, x) leaves with the centre (y, x).
+
+Units and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+A unit's cycles count from the slot entering it to the slot leaving it, beyond
+its line delay. A window unit's R column slots are part of its budget.
+
+===============  ==================================================  ======  ======
+Unit             Job                                                 Rows    Cycles
+===============  ==================================================  ======  ======
+input            AXI4-Stream slave, configuration, framing, flush    0       2
+line store       raw store, 5x5 window, colour map, four copies      2       5
+estimators       four directional candidates (R, G, B)               0       5
+conversion       four lanes to (L, a, b)                             0       8
+candidate store  four stores of RGB and (L, a, b), 3x3 windows       1       4
+scorer           distances, thresholds, counts                       0       6
+selector         counts store, 3x3 sums, pick, RGB select            1       6
+cleanup (each)   3x3 medians of R-G and B-G                          1       6
+output           FIFO, AXI4-Stream master, echo                      0       2
+===============  ==================================================  ======  ======
+
+With P = 2 the budget is 50 cycles of the 56 allowed. The latency bound is
+therefore met whenever the rows are met: every pixel leaves ``(4 + P)`` line
+periods after it entered plus at most 56 cycles, where a line period is the
+time the source takes for one line (528 cycles for 512 pixels and a 16-cycle
+gap).
+
+Candidate RGB path
+~~~~~~~~~~~~~~~~~~
+
+The selector picks the direction of pixel (y, x) about twelve cycles after the
+candidate store has overwritten row y. So the candidate store reads the RGB of
+all four candidates of row y (its oldest stored row, not mirrored) at the
+scorer's centre (y + 1, x) and the scorer and selector carry these 144 bits as
+their side field until the pick.
+
+Memories
+--------
+
+Every memory is a single-port fakeram of the kit behind a wrapper. A word holds
+two adjacent columns (2c and 2c + 1), so a stripe of 512 pixels needs 256
+words. One word is read and one written in every pair of input slots: the read
+in the slot of column 2c fetches word c + 1 (word 0 at the last even column of
+a row, for the next row), and the write in the slot of column 2c + 1 stores
+word c with the rows shifted by one. A read's data is captured in the cycle
+after the read by a register that runs on the free clock, so a stall of the
+advance enable cannot lose it. The SRAM is enabled only in slots that access it.
+
+===============  ===================  =====  ==========================================
+Store            Macro                Used   Word (per column: 2 columns in a word)
+===============  ===================  =====  ==========================================
+raw store        fakeram_256x128      96     rows r-4 to r-1, 12 bits each
+candidate (x4)   fakeram7_256x256     256    rows r-2, r-1: R, G, B 12 bits, L 10, a 9, b 9
+counts           fakeram_256x64       48     rows r-2, r-1: four 3-bit counts (H, V, D45, D135)
+cleanup (xP)     fakeram7_256x256     152    rows r-2, r-1: G 12 bits, R-G 13, B-G 13
+===============  ===================  =====  ==========================================
+
+Within a word, column 2c fills the low half and column 2c + 1 the high half.
+Within a column, the oldest row is in the lowest bits. The kit's simulation
+models OR a write into the old word, so the testbench and gate simulation use a
+model of our own with the same pins, which overwrites, and whose read data is
+unknown after every clock edge without an enabled read.
+
+Flow control
+------------
+
+The output unit computes the advance enable from its FIFO's fill level. The
+enable is registered and cloned so that no register drives more than 32 loads;
+the clones drive every pipeline clock gate and SRAM enable. The FIFO has 16
+words and admits new slots while at least 6 words are free, which covers the
+words that arrive while a low enable travels to the stages. Echo words join the
+FIFO in cycles without a pixel.
+
+A stage register in the pipeline is clocked through a clock gate whose enable
+is the advance enable or the active pixel reset. The reset term opens every gate
+while the reset is active, so a reset clears stages that hold pixels during an
+input pause or a full-FIFO stall. Registers outside the pipeline (the SRAM read
+capture, the FIFO, the input and output control) run on the free clock.
+
+Reset
+-----
+
+Both resets are synchronous and active low. Each is sampled by one register at
+its port, and the logic behind it counts as in reset from the next edge on; the
+interface specification gives the outcome at the ports cycle by cycle. A pixel
+reset empties the pixel pipeline, drops what is in flight, clears the echo
+queue and restores the configuration defaults, while the statistics bus runs
+on. A fabric reset clears both bus stages while pixels keep moving. The
+shortest reset pulse is one cycle low at one rising edge.
+
+Clocks, modes and scan
+----------------------
+
+====  =======  =======  =======  =========================  ==================
+Mode  pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
+====  =======  =======  =======  =========================  ==================
+func  1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
+shift 10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
+====  =======  =======  =======  =========================  ==================
+
+The two clocks are asynchronous and no path crosses between them. Timing is
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+All flops are plain D flops (the resets are synchronous). After the floorplan
+they are swapped to the kit's scan flop, SDFH, which has only an inverting
+output, so the chains invert. After global placement the flops are stitched by
+location into K pixel-domain chains and one fabric-domain chain, each within
+one domain and at most 800 flops long. The clock gates are ICGx1 cells with
+scan_en on their test enable. The scan ports stand in the RTL with their
+outputs tied low.
+
+Floorplan
+---------
+
+The core outline is a rectangle of about 3:2, long side east-west, at 54%
+utilization. The raw stream enters on the west edge and RGB leaves on the east.
+The statistics bus enters on the south edge and leaves on the north in the
+fabric's bit order, through a span about 40 um wide near the middle of the die
+with no macro at either edge. Its two stages are fenced in that span at about
+one third and two thirds of the height. Signals route on M2 to M7 and power
+on M8 and M9. The flow's floorplan section of the integration notes gives the
+macro places and the derivation of the outline.
