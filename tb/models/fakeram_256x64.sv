@@ -1,0 +1,26 @@
+// Simulation model of fakeram_256x64: a write overwrites the word, and the read data is
+// inverted after every edge without an access so that a design relying on held data fails
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // a write also reads and returns the old word, as in the kit's model
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule
