@@ -1,0 +1,699 @@
+// Self-checking top-level testbench of Biebrza-DMS
+module biebrza_dms_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // The bench sees CLEANUP_PASSES only through the interface, so it keeps its own copy.
+  localparam int PASSES = 2;
+  localparam int BORDER = 4 + PASSES;
+  localparam int SLACK = 56;
+  localparam int SCAN_CHAINS = 20;
+  localparam int MAX_WORDS = 16383;
+  localparam int MAX_PIXELS = 16383;
+  localparam int MAX_ECHOES = 255;
+  localparam int QUIET = 100;
+
+  // ports
+  logic         pix_clk = 1'b0;
+  logic         pix_rst_n = 1'b1;
+  logic [15:0]  raw_tdata = '0;
+  logic [1:0]   raw_tuser = '0;
+  logic         raw_tlast = 1'b0;
+  logic         raw_tvalid = 1'b0;
+  wire          raw_tready;
+  wire  [35:0]  rgb_tdata;
+  wire  [1:0]   rgb_tuser;
+  wire          rgb_tlast;
+  wire          rgb_tvalid;
+  logic         rgb_tready = 1'b0;
+  logic         fab_clk = 1'b0;
+  wire          fab_rst_n;
+  wire  [255:0] stat_in_data;
+  wire  [31:0]  stat_in_side;
+  wire  [255:0] stat_out_data;
+  wire  [31:0]  stat_out_side;
+  logic         scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_pix_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_pix_out;
+  logic         scan_fab_in = 1'b0;
+  wire          scan_fab_out;
+
+  biebrza_dms dut (
+    .pix_clk      (pix_clk),
+    .pix_rst_n    (pix_rst_n),
+    .raw_tdata    (raw_tdata),
+    .raw_tuser    (raw_tuser),
+    .raw_tlast    (raw_tlast),
+    .raw_tvalid   (raw_tvalid),
+    .raw_tready   (raw_tready),
+    .rgb_tdata    (rgb_tdata),
+    .rgb_tuser    (rgb_tuser),
+    .rgb_tlast    (rgb_tlast),
+    .rgb_tvalid   (rgb_tvalid),
+    .rgb_tready   (rgb_tready),
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .stat_in_data (stat_in_data),
+    .stat_in_side (stat_in_side),
+    .stat_out_data(stat_out_data),
+    .stat_out_side(stat_out_side),
+    .scan_en      (scan_en),
+    .scan_pix_in  (scan_pix_in),
+    .scan_pix_out (scan_pix_out),
+    .scan_fab_in  (scan_fab_in),
+    .scan_fab_out (scan_fab_out)
+  );
+
+  // statistics bus
+  int unsigned seed = 1;
+  int          fab_reset_request = 0;
+  int          fab_reset_cycles = 0;
+  int          fab_resets_done;
+  int          stat_compared;
+  bit          stat_failed;
+
+  biebrza_dms_tb_stat stat (
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .stat_in_data (stat_in_data),
+    .stat_in_side (stat_in_side),
+    .stat_out_data(stat_out_data),
+    .stat_out_side(stat_out_side),
+    .seed         (seed),
+    .reset_request(fab_reset_request),
+    .reset_cycles (fab_reset_cycles),
+    .resets_done  (fab_resets_done),
+    .compared     (stat_compared),
+    .failed       (stat_failed)
+  );
+
+  // clocks
+  real   period_ns = 1.0;
+  string test = "";
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) pix_clk = ~pix_clk;
+  end
+
+  // fab_clk is offset so that its edges never meet those of pix_clk
+  initial begin
+    #0.37;
+    forever #0.5 fab_clk = ~fab_clk;
+  end
+
+  // stimulus and expected streams of the current segment
+  logic [31:0] raw_words [0:MAX_WORDS];
+  logic [38:0] expected_pixels [0:MAX_PIXELS];
+  logic [59:0] expected_echoes [0:MAX_ECHOES];
+  int          word_count = 0;
+  int          pixel_count = 0;
+  int          echo_count = 0;
+  string       segment_name = "";
+
+  // edge that took each input pixel, and the edge by which it must leave
+  int          taken_edge [0:MAX_PIXELS];
+  int          deadline [0:MAX_PIXELS];
+
+  // run options
+  bit          check_latency = 1'b0;
+  bit          check_rows = 1'b0;
+  bit          random_ready = 1'b0;
+  bit          random_idles = 1'b0;
+  int          watchdog = 0;
+
+  bit          failed = 1'b0;
+  int unsigned edges = 0;
+  int unsigned random_state = 32'h2545_F491;
+
+  // source
+  bit          source_active = 1'b0;
+  int          source_index = 0;
+  int          source_idle = 0;
+  bit          source_offer = 1'b0;
+  bit          source_poison = 1'b0;
+  int          configs_taken = 0;
+  int          pixels_taken = 0;
+  int          line_period = 0;
+  int          events = 0;
+  int          row_end_in = -1000;
+  bit          row_continues = 1'b0;
+  int          raw_hold_left = 0;
+  int          refused = 0;
+
+  // sink
+  bit          sink_active = 1'b0;
+  int          pixels_out = 0;
+  int          echoes_out = 0;
+  int          frame_index = -1;
+  int          row_index = 0;
+  int          column_index = 0;
+  int          ready_low = 0;
+  bit          ready_held_low = 1'b0;
+  bit          held = 1'b0;
+  logic [38:0] held_word = '0;
+  int          row_end_out = -1;
+  int          line_cycles = 0;
+  int          latency_cycles = 0;
+
+  // pixel reset, with e0 the first edge that samples pix_rst_n low and er the first that samples it high
+  int          reset_left = 0;
+  bit          reset_busy = 1'b0;
+  bit          reset_poison = 1'b0;
+  int          reset_e0 = -1;
+  int          reset_er = -1;
+  string       reset_next_name = "";
+  int          reset_next_segment = 0;
+  int          poison_index = 0;
+  int          poison_taken = 0;
+  logic [18:0] poison [0:1];
+
+  initial begin
+    // Offered at e0 and e1 of some resets. A height word (H = 9) or a frame start that survived
+    // the reset would corrupt the stream after it.
+    poison[0] = {1'b0, 2'b10, 3'd1, 13'd9};
+    poison[1] = {1'b0, 2'b01, 16'h0ABC};
+  end
+
+  // reporting
+
+  // The failing process stops here, so nothing after it can print a pass.
+  task automatic fail(string message);
+    failed = 1'b1;
+    $display("at pix_clk edge %0d (%s, pixels out %0d of %0d, echoes out %0d of %0d, words in %0d of %0d)",
+             edges, segment_name, pixels_out, pixel_count, echoes_out, echo_count, source_index, word_count);
+    $display("BENCH FAIL %s", message);
+    $finish;
+    forever @(negedge pix_clk);
+  endtask
+
+  function automatic string show_word(logic [38:0] word);
+    return $sformatf("R %03h G %03h B %03h tuser %b tlast %b", word[35:24], word[23:12], word[11:0], word[37:36],
+                     word[38]);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // case files
+
+  task automatic load_segment(string name, int segment);
+    string stem;
+    stem = $sformatf("tests/cases/%s_%0d", name, segment);
+    segment_name = $sformatf("%s segment %0d", name, segment);
+    raw_words[0] = '1;
+    expected_pixels[0] = '1;
+    expected_echoes[0] = '1;
+    $readmemh({stem, "_in.hex"}, raw_words);
+    $readmemh({stem, "_pix.hex"}, expected_pixels);
+    $readmemh({stem, "_echo.hex"}, expected_echoes);
+    if (raw_words[0] == 0 || raw_words[0] > 32'(MAX_WORDS) || expected_pixels[0] > 39'(MAX_PIXELS) ||
+        expected_echoes[0] > 60'(MAX_ECHOES))
+      fail($sformatf("case files %s_* missing or too large", stem));
+    word_count = int'(raw_words[0]);
+    pixel_count = int'(expected_pixels[0]);
+    echo_count = int'(expected_echoes[0]);
+
+    source_active = 1'b1;
+    source_index = 0;
+    source_offer = 1'b0;
+    configs_taken = 0;
+    pixels_taken = 0;
+    line_period = 0;
+    row_end_in = -1000;
+    row_continues = 1'b0;
+    events = 0;
+    start_word();
+
+    sink_active = 1'b1;
+    pixels_out = 0;
+    echoes_out = 0;
+    frame_index = -1;
+    row_index = 0;
+    column_index = 0;
+    held = 1'b0;
+    row_end_out = -1;
+  endtask
+
+  // source
+
+  function automatic logic [31:0] raw_word(int index);
+    return raw_words[index + 1];
+  endfunction
+
+  // The source's line period of the frame starting at word 'first': its first row plus the
+  // gap before the second row, and never less than the 4 + P border slots.
+  function automatic int frame_period(int first);
+    int index;
+    int width;
+    int gap;
+    index = first;
+    width = 0;
+    while (index < word_count) begin
+      if (!raw_word(index)[17]) begin
+        width++;
+        if (raw_word(index)[18]) break;
+      end
+      index++;
+    end
+    gap = index + 1 < word_count ? int'(raw_word(index + 1)[30:20]) : 0;
+    return width + (gap > BORDER ? gap : BORDER);
+  endfunction
+
+  function automatic void start_word();
+    logic [31:0] word;
+    if (source_index >= word_count) return;
+    word = raw_word(source_index);
+    source_idle = int'(word[30:20]);
+    if (random_idles && next_random() % 5 == 0) source_idle += 1 + int'(next_random() % 6);
+    if (word[31]) events++;
+  endfunction
+
+  task automatic check_drain(logic [31:0] word);
+    logic [59:0] echo;
+    echo = expected_echoes[configs_taken + 1];
+    if (echoes_out != configs_taken || pixels_out != int'(echo[39:20]))
+      fail($sformatf("output not drained before configuration word %04h: %0d of %0d pixels and %0d of %0d echoes out",
+                     word[15:0], pixels_out, echo[39:20], echoes_out, configs_taken));
+  endtask
+
+  // Chooses the raw word for the next edge and returns whether it will be taken there.
+  task automatic drive_source(output bit taken, output logic [18:0] word);
+    int target;
+    target = int'(edges) + 1;
+    word = '0;
+    if (reset_busy) begin
+      if (reset_poison && (target == reset_e0 || target == reset_e0 + 1)) begin
+        if (!source_offer) begin
+          source_offer = 1'b1;
+          source_poison = 1'b1;
+        end
+      end else if (reset_er < 0 || target <= reset_er) begin
+        source_offer = 1'b0;
+      end else begin
+        reset_busy = 1'b0;
+      end
+    end
+    if (!reset_busy && source_active && !source_offer && source_index < word_count) begin
+      if (source_idle > 0) begin
+        source_idle--;
+      end else begin
+        if (raw_word(source_index)[19]) check_drain(raw_word(source_index));
+        source_offer = 1'b1;
+        source_poison = 1'b0;
+      end
+    end
+    if (source_offer) word = source_poison ? poison[poison_index] : raw_word(source_index)[18:0];
+    raw_tvalid = source_offer;
+    raw_tdata = word[15:0];
+    raw_tuser = word[17:16];
+    raw_tlast = word[18];
+    taken = source_offer && raw_tready;
+  endtask
+
+  task automatic take_source(logic [18:0] word);
+    int target;
+    target = int'(edges) + 1;
+    source_offer = 1'b0;
+    if (source_poison) begin
+      poison_taken++;
+      if (poison_index == 0) poison_index = 1;
+      return;
+    end
+    if (reset_busy) begin
+      source_index++;
+      return;
+    end
+    if (word[17]) begin
+      configs_taken++;
+    end else begin
+      if (word[16]) line_period = frame_period(source_index);
+      if (pixels_taken < MAX_PIXELS) begin
+        taken_edge[pixels_taken] = target;
+        deadline[pixels_taken] = target + BORDER * line_period + SLACK;
+      end
+      pixels_taken++;
+      if (word[18]) begin
+        row_end_in = target;
+        row_continues = source_index + 1 < word_count && raw_word(source_index + 1)[17:16] == 2'b00;
+      end
+    end
+    if (raw_hold_left > 0) fail($sformatf("raw word %05h taken while the flush must hold raw_tready low", word));
+    source_index++;
+    start_word();
+  endtask
+
+  // sink
+
+  task automatic take_pixel(logic [38:0] word, int target);
+    logic [38:0] expected;
+    int          latency;
+    if (pixels_out >= pixel_count) fail($sformatf("pixel beyond the expected stream: %s", show_word(word)));
+    expected = expected_pixels[pixels_out + 1];
+    if (expected[36]) begin
+      frame_index++;
+      row_index = 0;
+      column_index = 0;
+      row_end_out = -1;
+    end
+    if (word !== expected) begin
+      $display("pixel mismatch in frame %0d, row %0d, column %0d", frame_index, row_index, column_index);
+      $display("  expected %s", show_word(expected));
+      $display("  got      %s", show_word(word));
+      fail("pixel mismatch");
+    end
+    if (echoes_out < echo_count && int'(expected_echoes[echoes_out + 1][59:40]) < pixels_out + 1)
+      fail($sformatf("echo %04h must precede pixel %0d of the stream", expected_echoes[echoes_out + 1][15:0],
+                     pixels_out));
+    if (check_latency) begin
+      if (pixels_out >= pixels_taken) fail($sformatf("pixel %0d left before it was taken", pixels_out));
+      latency = target - taken_edge[pixels_out];
+      if (latency > latency_cycles) latency_cycles = latency;
+      if (target > deadline[pixels_out])
+        fail($sformatf("frame %0d row %0d column %0d left %0d cycles after it was taken, bound %0d", frame_index,
+                       row_index, column_index, latency, deadline[pixels_out] - taken_edge[pixels_out]));
+    end
+    if (expected[38]) begin
+      if (row_end_out >= 0 && target - row_end_out > line_cycles) line_cycles = target - row_end_out;
+      row_end_out = target;
+      row_index++;
+      column_index = 0;
+    end else begin
+      column_index++;
+    end
+    pixels_out++;
+  endtask
+
+  task automatic take_echo(logic [38:0] word);
+    logic [59:0] expected;
+    if (echoes_out >= echo_count) fail($sformatf("echo beyond the expected stream: tdata %09h tuser %b tlast %b",
+                                                word[35:0], word[37:36], word[38]));
+    expected = expected_echoes[echoes_out + 1];
+    if (word !== {expected[18:16], 20'h0, expected[15:0]}) begin
+      $display("echo %0d mismatch", echoes_out);
+      $display("  expected tdata %09h tuser %b tlast %b", {20'h0, expected[15:0]}, expected[17:16], expected[18]);
+      $display("  got      tdata %09h tuser %b tlast %b", word[35:0], word[37:36], word[38]);
+      fail("echo mismatch");
+    end
+    if (pixels_out < int'(expected[39:20]) || pixels_out > int'(expected[59:40]))
+      fail($sformatf("echo %04h after %0d pixels, allowed %0d to %0d", expected[15:0], pixels_out, expected[39:20],
+                     expected[59:40]));
+    echoes_out++;
+  endtask
+
+  task automatic drive_sink(input bit exempt);
+    logic [38:0] word;
+    bit          ready;
+    word = {rgb_tlast, rgb_tuser, rgb_tdata};
+
+    // a word not yet taken must stay unchanged
+    if (sink_active && held && !exempt) begin
+      if (!rgb_tvalid) fail($sformatf("rgb_tvalid fell before the transfer of %s", show_word(held_word)));
+      if (word !== held_word)
+        fail($sformatf("rgb word changed before its transfer: %s, then %s", show_word(held_word), show_word(word)));
+    end
+
+    if (!sink_active || ready_held_low) begin
+      ready = 1'b0;
+    end else if (ready_low > 0) begin
+      ready = 1'b0;
+      ready_low--;
+    end else if (random_ready) begin
+      if (next_random() % 1000 < 3) begin
+        ready_low = 20 + int'(next_random() % 150);
+        ready = 1'b0;
+      end else begin
+        ready = next_random() % 4 != 0;
+      end
+    end else begin
+      ready = 1'b1;
+    end
+    rgb_tready = ready;
+
+    held = sink_active && rgb_tvalid && !ready;
+    held_word = word;
+    if (sink_active && rgb_tvalid && ready) begin
+      if (rgb_tuser[1]) take_echo(word);
+      else take_pixel(word, int'(edges) + 1);
+    end
+  endtask
+
+  // one pixel clock cycle
+
+  // Everything happens at the falling edge. The outputs seen here are those after rising edge
+  // 'edges', and the inputs set here are sampled at rising edge 'edges' + 1.
+  task automatic tick();
+    bit          taken;
+    bit          exempt;
+    logic [18:0] word;
+    @(negedge pix_clk);
+    edges++;
+    if (watchdog > 0 && int'(edges) > watchdog) fail("watchdog: the run did not finish in time");
+
+    // pixel reset table
+    exempt = 1'b0;
+    if (reset_e0 >= 0 && int'(edges) >= reset_e0 + 1 && (reset_er < 0 || int'(edges) <= reset_er)) begin
+      exempt = 1'b1;
+      if (raw_tready !== 1'b0) fail("raw_tready high while the pixel logic is in reset");
+      if (rgb_tvalid !== 1'b0) fail("rgb_tvalid high while the pixel logic is in reset");
+    end
+    if (reset_er >= 0 && int'(edges) == reset_er + 1) begin
+      exempt = 1'b1;
+      if (raw_tready !== 1'b1) fail("raw_tready low at edge er + 2, the first edge that may take a word after reset");
+    end
+    if (reset_e0 >= 0 && int'(edges) == reset_e0 + 1 && reset_next_name != "") begin
+      load_segment(reset_next_name, reset_next_segment);
+      reset_next_name = "";
+    end
+
+    // pixel reset for the next edge
+    if (reset_left > 0) begin
+      if (pix_rst_n) begin
+        reset_e0 = int'(edges) + 1;
+        reset_er = -1;
+      end
+      pix_rst_n = 1'b0;
+      reset_left--;
+    end else if (!pix_rst_n) begin
+      pix_rst_n = 1'b1;
+      reset_er = int'(edges) + 1;
+    end
+
+    drive_sink(exempt);
+
+    // rows must run at full rate, apart from the border slots after each row
+    if (check_rows && source_active && !reset_busy) begin
+      if (int'(edges) + 1 <= row_end_in + BORDER && raw_tready !== 1'b0)
+        fail($sformatf("raw_tready high %0d cycles after a row end, inside the %0d border slots",
+                       int'(edges) + 1 - row_end_in, BORDER));
+      if (row_continues && int'(edges) + 1 == row_end_in + BORDER + 1 && raw_tready !== 1'b1)
+        fail("raw_tready still low after the border slots of a row");
+    end
+
+    drive_source(taken, word);
+    if (check_rows && source_offer && !taken && !source_poison && !word[17] && !word[16] &&
+        int'(edges) + 1 > row_end_in + BORDER)
+      fail("raw_tready low inside a frame with rgb_tready high");
+    if (source_offer && !taken && word[17]) refused++;
+    if (taken) take_source(word);
+    if (raw_hold_left > 0) raw_hold_left--;
+  endtask
+
+  // run steps
+
+  task automatic pixel_reset(int cycles, bit poisoned, string next_name, int next_segment);
+    reset_left = cycles;
+    reset_busy = 1'b1;
+    reset_poison = poisoned;
+    reset_next_name = next_name;
+    reset_next_segment = next_segment;
+    poison_index = 0;
+    poison_taken = 0;
+    reset_e0 = -1;
+    reset_er = -1;
+    while (reset_er < 0 || int'(edges) < reset_er + 2) tick();
+    if (poisoned) $display("pixel reset of %0d cycles at edge %0d, %0d words taken at e0 and e1", cycles,
+                              reset_e0, poison_taken);
+    else $display("pixel reset of %0d cycles at edge %0d", cycles, reset_e0);
+  endtask
+
+  task automatic wait_event(int count);
+    while (events < count) tick();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  // Runs the segment to its end, then watches a quiet output for a while.
+  task automatic finish_segment();
+    while (source_index < word_count || pixels_out < pixel_count || echoes_out < echo_count) tick();
+    repeat (QUIET) tick();
+    if (rgb_tvalid !== 1'b0) fail("rgb_tvalid high after the end of the expected stream");
+    if (raw_tready !== 1'b1) fail("raw_tready low with the engine idle");
+    $display("%s: %0d words in, %0d pixels and %0d echoes out", segment_name, word_count, pixels_out, echoes_out);
+  endtask
+
+  task automatic start(string name, int limit);
+    watchdog = limit;
+    pixel_reset(4, 1'b0, name, 0);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("workload", 16000);
+    finish_segment();
+    if (line_cycles > 528) fail($sformatf("output rows %0d cycles apart, more than 528", line_cycles));
+    $display("FIGURE line_cycles %0d", line_cycles);
+    $display("FIGURE latency_cycles %0d", latency_cycles);
+    $display("FIGURE cleanup_passes %0d", PASSES);
+  endtask
+
+  task automatic run_backpressure();
+    random_ready = 1'b1;
+    random_idles = 1'b1;
+    start("backpressure", 20000);
+
+    // rgb_tready dropped as a flush starts, so the configuration word waits it out
+    wait_event(1);
+    ready_low = 300;
+    raw_hold_left = 300;
+
+    // rgb_tready dropped while an echo waits for room in a full FIFO
+    wait_event(2);
+    wait_cycles(2);
+    ready_low = 200;
+    finish_segment();
+  endtask
+
+  task automatic run_stripe32();
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("stripe32", 40000);
+    finish_segment();
+    $display("largest latency %0d cycles", latency_cycles);
+  endtask
+
+  task automatic run_frame_idle();
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("frame_idle", 6000);
+    finish_segment();
+  endtask
+
+  task automatic run_config();
+    start("config", 12000);
+    wait_event(1);
+    refused = 0;
+    while (source_index < word_count && raw_word(source_index)[17]) tick();
+    if (refused == 0) fail("seven configuration words taken back to back while the echo queue holds four");
+    $display("configuration burst refused for %0d cycles", refused);
+    finish_segment();
+  endtask
+
+  task automatic run_framing();
+    start("framing", 12000);
+    finish_segment();
+  endtask
+
+  task automatic run_pixel_reset();
+    start("pixel_reset", 14000);
+
+    // one cycle low in mid-traffic
+    wait_event(1);
+    if (pixels_out <= 256 || rgb_tvalid !== 1'b1) fail("pixel traffic not flowing before the mid-traffic reset");
+    pixel_reset(1, 1'b1, "pixel_reset", 1);
+
+    // during an input pause
+    wait_event(1);
+    wait_cycles(20);
+    if (pixels_out != 256) fail("first frame incomplete before the reset in the input pause");
+    pixel_reset(5, 1'b0, "pixel_reset", 2);
+
+    // during a full-FIFO stall, with echoes still queued
+    wait_event(1);
+    ready_held_low = 1'b1;
+    begin
+      int low = 0;
+      while (low < 30) begin
+        tick();
+        low = raw_tready ? 0 : low + 1;
+      end
+    end
+    if (echoes_out >= configs_taken) fail("no echo waiting when the stall reset starts");
+    pixel_reset(3, 1'b1, "pixel_reset", 3);
+    ready_held_low = 1'b0;
+    finish_segment();
+  endtask
+
+  task automatic run_fabric_reset();
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("fabric_reset", 4000);
+    wait_cycles(300);
+    fab_reset_cycles = 1;
+    fab_reset_request++;
+    wait_cycles(250);
+    fab_reset_cycles = 4;
+    fab_reset_request++;
+    wait_cycles(400);
+    fab_reset_cycles = 2;
+    fab_reset_request++;
+    finish_segment();
+    if (fab_resets_done != 4) fail($sformatf("%0d fabric resets completed, expected 4", fab_resets_done));
+  endtask
+
+  task automatic run_defaults();
+    start("defaults", 24000);
+    finish_segment();
+    pixel_reset(2, 1'b0, "defaults", 1);
+    finish_segment();
+  endtask
+
+  task automatic run_line_gaps();
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("line_gaps", 10000);
+    finish_segment();
+    $display("largest latency %0d cycles", latency_cycles);
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'h2C1B_3C6D + 32'h297A_2D39;
+    if (random_state == 0) random_state = 1;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("test %s, seed %0d, pix_clk period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "stripe32":     run_stripe32();
+      "frame_idle":   run_frame_idle();
+      "config":       run_config();
+      "framing":      run_framing();
+      "pixel_reset":  run_pixel_reset();
+      "fabric_reset": run_fabric_reset();
+      "line_gaps":    run_line_gaps();
+      "defaults":     run_defaults();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    if (stat_compared < int'(edges) / 2) fail($sformatf("statistics bus compared in only %0d cycles", stat_compared));
+    $display("FIGURE cycles %0d", edges);
+    if (!failed && !stat_failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // backstop in simulated time, in case the pixel clock stops
+  initial begin
+    #(1ms);
+    $display("BENCH FAIL watchdog: simulated time ran out");
+    $finish;
+  end
+endmodule
