@@ -1,8 +1,8 @@
 // Biebrza-DMS top: the pixel pipeline from the raw stream to the RGB stream, its
 // control fan-out, and the statistics bus pipe on the fabric clock
 module biebrza_dms #(
-  parameter int CLEANUP_PASSES = 2,
-  parameter int SCAN_PIX_CHAINS = 20
+  parameter int CLEANUP_PASSES = 1,
+  parameter int SCAN_PIX_CHAINS = 25
 ) (
   input  logic                       pix_clk,
   input  logic                       pix_rst_n,

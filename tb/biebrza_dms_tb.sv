@@ -4,7 +4,7 @@ module biebrza_dms_tb;
   timeprecision 1ps;
 
   // The bench sees CLEANUP_PASSES only through the interface, so it keeps its own copy.
-  localparam int PASSES = 2;
+  localparam int PASSES = 1;
   localparam int BORDER = 4 + PASSES;
   localparam int SLACK = 56;
   localparam int SCAN_CHAINS = 20;
