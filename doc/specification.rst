@@ -30,15 +30,19 @@ Parameters
 =====================  =========  ===========================================
 Name                   Value      Meaning
 =====================  =========  ===========================================
-``CLEANUP_PASSES``     2          number of median passes (P), 1 to 3
-``SCAN_PIX_CHAINS``    20         pixel-domain scan chains (K)
+``CLEANUP_PASSES``     1          number of median passes (P), 1 to 3
+``SCAN_PIX_CHAINS``    25         pixel-domain scan chains (K)
 stripe width (W)       32 to 512  even, set by a configuration word
 frame height (H)       8 to 8191  set by a configuration word
 =====================  =========  ===========================================
 
 P was set at the first synthesis to come nearest the planned 50,000 cells, and
-K so that no chain holds more than 800 flops with about 10% spare. The counts
-that decided both are in the runs record "First synthesis".
+K so that no chain holds more than 800 flops with about 10% spare. With two
+passes and the hierarchy kept, synthesis gave 119,958 cells; flat with one pass
+it gives 90,663 cells, of which 18,148 are flops (577 of them on fab_clk). A
+pass costs about 9,000 cells, so one pass comes nearest the plan, and 25 chains
+hold about 703 pixel-domain flops each. The plan's estimate was low in every
+unit; the runs record "First synthesis" gives the count by unit.
 
 Pixel processing
 ----------------
@@ -279,11 +283,13 @@ cleanup (each)   3x3 medians of R-G and B-G                          1       6
 output           FIFO, AXI4-Stream master, echo                      0       2
 ===============  ==================================================  ======  ======
 
-With P = 2 the budget is 50 cycles of the 56 allowed. The latency bound is
-therefore met whenever the rows are met: every pixel leaves ``(4 + P)`` line
-periods after it entered plus at most 56 cycles, where a line period is the
-time the source takes for one line (528 cycles for 512 pixels and a 16-cycle
-gap).
+With P = 2 the budget is 50 cycles of the 56 allowed, and with the chosen
+P = 1 it is 44. The units as built take fewer cycles than their budgets (the
+window units need only their R column slots and one register), and the
+sustained workload measures 2,678 cycles of latency against the bound of
+5 x 528 + 56 = 2,696. Every pixel leaves ``(4 + P)`` line periods after it
+entered plus at most 56 cycles, where a line period is the time the source
+takes for one line (528 cycles for 512 pixels and a 16-cycle gap).
 
 Candidate RGB path
 ~~~~~~~~~~~~~~~~~~

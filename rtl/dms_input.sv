@@ -37,7 +37,7 @@ module dms_input #(
 
   localparam int BORDER = 4 + CLEANUP_PASSES;
 
-  // Framing phases
+  // Framing states
   localparam logic [2:0] IDLE    = 3'd0;
   localparam logic [2:0] ACCEPT  = 3'd1;
   localparam logic [2:0] DISCARD = 3'd2;
@@ -122,7 +122,7 @@ module dms_input #(
   end
 
   // Framing state
-  logic [2:0]  phase;
+  logic [2:0]  state;
   logic        held;
   logic [11:0] held_data;
   logic        held_last;
@@ -143,7 +143,7 @@ module dms_input #(
   logic        queue_tail;
   logic [14:0] queue [2];
 
-  logic [2:0]  phase_next;
+  logic [2:0]  state_next;
   logic        held_next;
   logic        abort_next;
   logic        discard_next;
@@ -185,7 +185,7 @@ module dms_input #(
   end
 
   always_comb begin
-    phase_next = phase;
+    state_next = state;
     held_next = held;
     abort_next = abort;
     discard_next = discard;
@@ -205,7 +205,7 @@ module dms_input #(
     row_end = 1'b0;
     step = 1'b0;
 
-    case (phase)
+    case (state)
       IDLE: begin
         if (held) begin
           start = room;
@@ -226,7 +226,7 @@ module dms_input #(
           end else begin
             step = 1'b1;
             if (raw_tlast) begin
-              phase_next = FILL;
+              state_next = FILL;
             end
           end
         end
@@ -236,7 +236,7 @@ module dms_input #(
         if (take_start) begin
           hold = 1'b1;
         end else if (take_pixel & raw_tlast) begin
-          phase_next = ACCEPT;
+          state_next = ACCEPT;
           discard_next = 1'b0;
         end
       end
@@ -258,7 +258,7 @@ module dms_input #(
           push = 1'b1;
           push_slot = '0;
           if (gap_left == 3'd0) begin
-            phase_next = gap_exit;
+            state_next = gap_exit;
           end else begin
             gap_left_next = gap_left - 3'd1;
           end
@@ -266,13 +266,13 @@ module dms_input #(
       end
 
       DRAIN: begin
-        if (done_seen) begin
-          phase_next = IDLE;
+        if (done_seen_next) begin
+          state_next = IDLE;
         end
       end
 
       default: begin
-        phase_next = IDLE;
+        state_next = IDLE;
       end
     endcase
 
@@ -283,7 +283,7 @@ module dms_input #(
     end
 
     if (row_end) begin
-      phase_next = GAP;
+      state_next = GAP;
       gap_left_next = 3'(BORDER - 1);
       columns_left_next = width - 10'd1;
       last_column_next = 1'b0;
@@ -303,14 +303,14 @@ module dms_input #(
     if (hold) begin
       held_next = 1'b1;
       abort_next = 1'b1;
-      phase_next = FILL;
+      state_next = FILL;
     end
 
     // Pixel (0, 0), from the port or held back by an early start
     if (start) begin
       push = 1'b1;
       push_slot = {1'b1, 1'b1, 1'b0, held ? held_data : raw_tdata[11:0]};
-      phase_next = (held ? held_last : raw_tlast) ? FILL : ACCEPT;
+      state_next = (held ? held_last : raw_tlast) ? FILL : ACCEPT;
       held_next = 1'b0;
       abort_next = 1'b0;
       discard_next = 1'b0;
@@ -325,19 +325,19 @@ module dms_input #(
     echoes_next = echoes + {2'b00, take_config} - {2'b00, echo_release};
     queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
 
-    ready_next = (phase_next == IDLE || phase_next == ACCEPT || phase_next == DISCARD)
+    ready_next = (state_next == IDLE || state_next == ACCEPT || state_next == DISCARD)
                  & ~held_next & ~queue_count_next[1] & ~echoes_next[2];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= IDLE;
+      state <= IDLE;
       held <= 1'b0;
       done_seen <= 1'b0;
       echoes <= '0;
       raw_tready <= 1'b0;
     end else begin
-      phase <= phase_next;
+      state <= state_next;
       held <= held_next;
       done_seen <= done_seen_next;
       echoes <= echoes_next;
