@@ -25,7 +25,7 @@ rgb_tdata           out  36     pix_clk   east   R [35:24], G [23:12], B [11:0],
 rgb_tuser           out  2      pix_clk   east   [0] first pixel of a frame, [1] echo
 rgb_tlast           out  1      pix_clk   east   last pixel of a line
 rgb_tvalid          out  1      pix_clk   east   registered
-rgb_tready          in   1      pix_clk   east   load enable of the output register
+rgb_tready          in   1      pix_clk   east   load enable of the output register, with rgb_tvalid low
 fab_clk             in   1                south  fabric clock, 1.0 GHz, asynchronous to pix_clk
 fab_rst_n           in   1      fab_clk   south  synchronous reset, active low
 stat_in_data        in   256    fab_clk   south  statistics bus from the fabric
@@ -66,14 +66,17 @@ Select  Register           Value taken                                      Defa
 4 to 7  none               echoed only
 ======  =================  ===============================================  ============
 
-Every configuration word is taken when it arrives and echoed. The value goes to
+Every configuration word is taken as soon as raw_tready allows, whatever the
+state of the frame, and echoed. The value goes to
 a pending copy of its register, so a later word to the same register replaces
 an earlier one. The pending copies become active at the next frame start, so a
 word never changes the frame in progress.
 
 An echo is a word on the RGB stream with rgb_tdata[15:0] equal to the
 configuration word, rgb_tdata[35:16] zero, rgb_tuser equal to the word's
-raw_tuser (so rgb_tuser[1] is high) and rgb_tlast equal to its raw_tlast.
+raw_tuser (so rgb_tuser[1] is high; a word sent with raw_tuser[0] high is
+echoed with rgb_tuser equal to 3, so a sink tells echoes from pixels by bit 1)
+and rgb_tlast equal to its raw_tlast.
 Echoes wait in a queue of four and leave in the order their words were taken.
 An echo joins the output in the first cycle in which the pipeline advances and
 delivers no pixel, so its place among the pixels of the frame in progress is
@@ -101,9 +104,9 @@ no raw_tlast on W-1        long row: the row ends at W-1, and the pixels that fo
                            dropped up to and including the next one with raw_tlast
 raw_tuser[0] in a frame    early frame start: the pixel is taken and held, the frame in
                            progress is completed with pixels of value 0 (rest of the row
-                           and all remaining rows), and after that frame has left the held
-                           pixel starts the next frame. This also applies while a long row's
-                           pixels are being dropped
+                           and all remaining rows), and once that frame's last pixel has
+                           entered the output FIFO the held pixel starts the next frame.
+                           This also applies while a long row's pixels are being dropped
 =========================  =================================================================
 
 After each row, the engine needs 4 + P empty slots to finish the right border
@@ -119,12 +122,16 @@ raw_tready
 raw_tready is a register. It is low when any of these holds, and high
 otherwise:
 
-- the pixel reset is active, or left less than two cycles ago (see Resets);
+- the pixel reset table below says so (from the cycle after e1 until er + 1);
 - the input buffer cannot take another word, because the advance enable has
   been low;
 - the row just ended and the 4 + P border slots have not all passed;
 - the engine is padding, flushing or draining a frame;
 - four echoes wait.
+
+Two of these conditions are seen through registers, so raw_tready can stay low
+up to two cycles after they end: after the fourth echo has left the queue, and
+after the frame's last pixel has entered the output FIFO.
 
 RGB stream
 ----------
@@ -135,8 +142,9 @@ high on column W-1. rgb_tdata holds R in [35:24], G in [23:12] and B in [11:0].
 The values are those of the reference model for the frame as completed by the
 rules above.
 
-rgb_tready is the load enable of the output register. Once rgb_tvalid is high,
-rgb_tvalid, rgb_tdata, rgb_tuser and rgb_tlast hold until the cycle of the
+The output register loads when rgb_tready is high or rgb_tvalid is low, so a
+sink may wait for rgb_tvalid before it raises rgb_tready. Once rgb_tvalid is
+high, rgb_tvalid, rgb_tdata, rgb_tuser and rgb_tlast hold until the cycle of the
 transfer. After a transfer the next word follows in the next cycle when one is
 ready. No word is repeated or lost under any pattern of rgb_tready.
 
@@ -144,10 +152,12 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With rgb_tready high, the engine takes one pixel per cycle. A 512-pixel row
-followed by a 16-cycle gap takes 528 cycles in and 528 cycles out. A pixel
-leaves at most (4 + P) line periods plus 56 cycles after the cycle in which it
-was taken, where a line period is the source's time for one row including its
-gap.
+followed by a 16-cycle gap takes 528 cycles in and 528 cycles out. With a
+steady source, a pixel leaves at most (4 + P) line periods plus 56 cycles after
+the cycle in which it was taken, where a line period is the source's time for
+one row including its gap. The bound rests on the rows that follow the pixel:
+a pixel can leave only once the next 4 + P rows (or the flush rows) have
+entered, so a pause of the source delays it by the pause.
 
 Statistics bus
 --------------
