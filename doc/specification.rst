@@ -101,14 +101,14 @@ If the centre is green, ``G_d = w(0,0)`` in every direction. Otherwise, along
 direction d with step s, each side (back, ``-s``; forward, ``+s``) contributes
 the first green tap at distance 1 or 2. Then:
 
-==========================  =====================================
-Nearest green, back/forward  G_d
-==========================  =====================================
-equal distances              ``(gb + gf + 1) >> 1``
-back at 1, forward at 2      ``(3 gb + gf + 2) >> 2``
-back at 2, forward at 1      ``(gb + 3 gf + 2) >> 2``
-only one side                that side's green
-==========================  =====================================
+============================  =====================================
+Nearest green, back/forward   G_d
+============================  =====================================
+equal distances               ``(gb + gf + 1) >> 1``
+back at 1, forward at 2       ``(3 gb + gf + 2) >> 2``
+back at 2, forward at 1       ``(gb + 3 gf + 2) >> 2``
+only one side                 that side's green
+============================  =====================================
 
 This is the low-pass half of the paper's filterbank, section 3.2, equation (8),
 with weights set by the distance to each green. The pattern has no red or blue
