@@ -357,12 +357,12 @@ shortest reset pulse is one cycle low at one rising edge.
 Clocks, modes and scan
 ----------------------
 
-====  =======  =======  =======  =========================  ==================
-Mode  pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
-====  =======  =======  =======  =========================  ==================
-func  1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
-shift 10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
-====  =======  =======  =======  =========================  ==================
+=====  =======  =======  =======  =========================  ==================
+Mode   pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
+=====  =======  =======  =======  =========================  ==================
+func   1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
+shift  10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
+=====  =======  =======  =======  =========================  ==================
 
 The two clocks are asynchronous and no path crosses between them. Timing is
 signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
