@@ -33,3 +33,49 @@ hold = { scan_en = 0 }
 ports = ["scan_pix_in*", "scan_pix_out*", "scan_fab_in", "scan_fab_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# clock ports: the same driver as every other port
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# scan ports held idle in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "raw_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rgb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,36 @@
+# OpenROAD-flow-scripts settings for biebrza_dms on ASAP7
+
+export DMS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = biebrza_dms
+export DESIGN_NICKNAME = biebrza_dms
+export PLATFORM = asap7
+
+include $(DMS_ROOT)/flow/synthesis.mk
+
+# timing repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan: flat synthesis with one cleanup pass holds about 12,750 um2 of cells with scan and taps.
+# The clock tree and timing and hold repair add about 12%, so 14,300 um2 of cells and 16,071 um2 of
+# SRAM fill a core of 291.6 x 194.4 um (3:2) at 54%. Both edges are multiples of 2.16 um, so they lie
+# on the row, site and M4 track grids.
+export DIE_AREA = 0 0 295.92 198.72
+export CORE_AREA = 2.16 2.16 293.76 196.56
+export BUS_SPAN_WIDTH = 40
+export IO_CONSTRAINTS = $(DMS_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(DMS_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DMS_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DMS_ROOT)/flow/pdn.tcl
+
+# routing layers: signals M2 to M7, supplies on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(DMS_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 800

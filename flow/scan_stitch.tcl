@@ -1,0 +1,174 @@
+# Scan stitching by location, in pixel chains by strips from west to east and one fabric chain
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit $::env(SCAN_CHAIN_LIMIT)
+
+# Clock port behind a register, traced through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Rows of flops in bands of the given height, each band walked opposite to the last
+proc serpentine {flops descending band} {
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  set bands [dict create]
+  foreach flop [lsort -real -index 2 $order $flops] {
+    dict lappend bands [expr {int(floor([lindex $flop 2] / $band))}] $flop
+  }
+  set result {}
+  set westward 0
+  foreach key [lsort -integer $order [dict keys $bands]] {
+    set direction [expr {$westward ? "-decreasing" : "-increasing"}]
+    lappend result {*}[lsort -real -index 1 $direction [dict get $bands $key]]
+    set westward [expr {!$westward}]
+  }
+  return $result
+}
+
+# Down the west half of a group and back up its east half, so both ends are near the north edge
+proc u_order {flops} {
+  set sorted [lsort -real -index 1 $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1 2.0] \
+    [serpentine [lrange $sorted $half end] 0 2.0]]
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The tied-off scan output, or the port buffer in front of it, is moved onto the chain's last flop.
+proc drive_scan_output {bterm net} {
+  set load $bterm
+  set tied [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [$tied getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 721 "[$bterm getName] has no driver to replace"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      break
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 722 "[$bterm getName] is driven by $master, not a tie cell"
+    }
+    set load [$inst findITerm A]
+    set tied [$load getNet]
+  }
+  $load disconnect
+  $load connect $net
+  if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tied
+  }
+}
+
+proc stitch {flops in_name out_name} {
+  set block [ord::get_db_block]
+  set in_bterm [$block findBTerm $in_name]
+  set net [$in_bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $in_name]
+    $in_bterm connect $net
+  }
+  set length 0.0
+  set previous {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set net [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
+    }
+    set previous $flop
+  }
+  drive_scan_output [$block findBTerm $out_name] $net
+  utl::info FLW 723 [format "Chain %s to %s: %d flops, %.0f um between flops." \
+    $in_name $out_name [llength $flops] $length]
+}
+
+# scan flops by clock domain
+set domains [dict create pix_clk {} fab_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $port]} {
+    utl::error FLW 724 "scan flop [$inst getName] is clocked from '$port', not pix_clk or fab_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $port [list $inst \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# pixel chains, as many as the RTL has scan_pix_in ports
+set chains 0
+set pin_x {}
+while {[set bterm [$block findBTerm "scan_pix_in\[$chains\]"]] ne "NULL"} {
+  lappend pin_x [list $chains [[$bterm getBBox] xMin]]
+  incr chains
+}
+set pixel_flops [lsort -real -index 1 [dict get $domains pix_clk]]
+set total [llength $pixel_flops]
+if {$total > $chains * $limit} {
+  utl::error FLW 725 "$total pixel flops need more than $chains chains of $limit"
+}
+set start 0
+set strip 0
+foreach pin [lsort -integer -index 1 $pin_x] {
+  set chain [lindex $pin 0]
+  set end [expr {($strip + 1) * $total / $chains}]
+  stitch [u_order [lrange $pixel_flops $start [expr {$end - 1}]]] "scan_pix_in\[$chain\]" "scan_pix_out\[$chain\]"
+  set start $end
+  incr strip
+}
+
+# fabric chain
+set fabric_flops [dict get $domains fab_clk]
+if {[llength $fabric_flops] > $limit} {
+  utl::error FLW 726 "[llength $fabric_flops] fabric flops exceed one chain of $limit"
+}
+stitch [u_order $fabric_flops] scan_fab_in scan_fab_out
+
+# Buffers that timing-driven placement added have no supply connections yet.
+global_connect
