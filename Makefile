@@ -3,9 +3,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/biebrza_dms.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 
-.PHONY: test model-check cases-check bench mutants early signoff-function ci
+.PHONY: test model-check cases-check bench mutants early ci ci-flow picture
 
 # model facts that the estimator rules rest on, once good and once on a Bayer pattern
 model-check:
@@ -29,6 +29,17 @@ early: place
 
 test: model-check cases-check mutants
 
-ci: test place check-floorplan check-floorplan-negative early
+# the function checks and the flow share no files, so CI runs them side by side
+ci-flow: place check-floorplan check-floorplan-negative early
+
+ci:
+	$(MAKE) -j 2 test ci-flow
 
 include flow/flow.mk
+
+# placement picture for the README, drawn from the placed database
+picture: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	mkdir -p build/picture
+	echo "read_db $(PLACED_ODB); write_def build/picture/place.def" > build/picture/write_def.tcl
+	openroad -no_init -exit -threads 1 build/picture/write_def.tcl > build/picture/write_def.log
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=build/picture/place.def -rd image=doc/placement.png

@@ -268,6 +268,14 @@ def stripe32(rng, folder):
         stream.config(PHASE, phase_value(*phase))
         stream.config(ENABLE, index % 4 if index % 3 else 0b11)
         stream.frame(texture(rng, 8, 32, phase))
+
+    # This frame's D135 picks turn on the lowest bit of Z in the conversion: the model gives
+    # another image when the Z row's green product is off by 32. Seed 130 was found by that search.
+    sensitive = random.Random(130)
+    phase = (sensitive.randrange(6), sensitive.randrange(6))
+    stream.config(PHASE, phase_value(*phase))
+    stream.config(ENABLE, 0b1)
+    stream.frame(texture(sensitive, 8, 32, phase))
     write_case(folder, "stripe32", stream)
 
 

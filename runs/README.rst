@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each flow run that decided something, newest last. Timing is at
+SS with 5% OCV and the locked uncertainties; before the clock tree it uses
+ideal clocks and placement parasitics, and every figure rests on the fakerams'
+typical-only views, so it is an estimate. Hold is at the fast corner. Area is
+the standard-cell area without macros; utilization counts cells, taps and
+macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-h2
+     - 0938b6e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 119,706
+     -
+     - ``01_first_synthesis.rst``
+   * - place-h2
+     - 0938b6e
+     - detailed placement
+     - +97.8
+     - 0
+     - -10.3
+     - 0.10 (placer)
+     - not run
+     - 114,171
+     - 16,196
+     - ``02_trial_placement.rst``
