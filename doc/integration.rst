@@ -76,7 +76,7 @@ Scan
 ----
 
 Every flop is an SDFH scan flop after the floorplan stage, stitched by location
-into 25 pixel-domain chains and one fabric-domain chain of at most 800 flops
+into 26 pixel-domain chains and one fabric-domain chain of at most 800 flops
 each. SDFH has only an inverting output, so every chain inverts: a tester
 expects the shifted-out stream inverted once for each flop. scan_en also drives
 the test enable of every clock gate.

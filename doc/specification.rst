@@ -31,18 +31,19 @@ Parameters
 Name                   Value      Meaning
 =====================  =========  ===========================================
 ``CLEANUP_PASSES``     1          number of median passes (P), 1 to 3
-``SCAN_PIX_CHAINS``    25         pixel-domain scan chains (K)
+``SCAN_PIX_CHAINS``    26         pixel-domain scan chains (K)
 stripe width (W)       32 to 512  even, set by a configuration word
 frame height (H)       8 to 8191  set by a configuration word
 =====================  =========  ===========================================
 
 P was set at the first synthesis to come nearest the planned 50,000 cells, and
 K so that no chain holds more than 800 flops with about 10% spare. With two
-passes and the hierarchy kept, synthesis gave 119,958 cells; flat with one pass
-it gives 90,663 cells, of which 18,148 are flops (577 of them on fab_clk). A
-pass costs about 9,000 cells, so one pass comes nearest the plan, and 25 chains
-hold about 703 pixel-domain flops each. The plan's estimate was low in every
-unit; the runs record "First synthesis" gives the count by unit.
+passes and the hierarchy kept, synthesis gave 119,706 cells; flat with one pass
+it gives 91,010 cells. A pass costs about 8,700 cells, so one pass comes
+nearest the plan. The floorplan's scan swap finds 19,324 flops, 577 of them on
+fab_clk, so 26 chains hold about 721 pixel-domain flops each, 10% under the
+limit. The plan's estimate was low in every unit; the runs record "First
+synthesis" gives the count by unit.
 
 Pixel processing
 ----------------

@@ -2,7 +2,7 @@
 // control fan-out, and the statistics bus pipe on the fabric clock
 module biebrza_dms #(
   parameter int CLEANUP_PASSES = 1,
-  parameter int SCAN_PIX_CHAINS = 25
+  parameter int SCAN_PIX_CHAINS = 26
 ) (
   input  logic                       pix_clk,
   input  logic                       pix_rst_n,

@@ -42,9 +42,11 @@ SLVT) gave:
         90663 2.85E+04 cells
       18148 DFFHQNx1_ASAP7_75t_L
 
-Of the 18,148 flops, 577 are on fab_clk, so 17,571 pixel-domain flops in 25
-chains give about 703 a chain, 12% under the 800-flop limit. CLEANUP_PASSES is
-therefore 1 and SCAN_PIX_CHAINS 25.
+Of the 18,148 flops that synthesis maps, 577 are on fab_clk, which suggested 25
+chains of about 703. The floorplan's scan swap then found 19,324 flops in the
+current RTL (the output unit's FIFO and the control clones grew when their
+fan-out was cut to 32), 750 a chain with 25 chains, only 6% under the limit.
+CLEANUP_PASSES is therefore 1 and SCAN_PIX_CHAINS 26 (about 721 a chain).
 
 Not checked here: timing (synthesis timing is not a sign-off figure) and the
 cell count after scan, tree and repair, which the trial placement gives.
