@@ -76,8 +76,8 @@ Scan
 ----
 
 Every flop is an SDFH scan flop after the floorplan stage, stitched by location
-into 26 pixel-domain chains and one fabric-domain chain of at most 800 flops
-each. SDFH has only an inverting output, so every chain inverts: a tester
+into 26 pixel-domain chains of 675 or 676 flops and one fabric-domain chain of
+594 (the limit is 800). SDFH has only an inverting output, so every chain inverts: a tester
 expects the shifted-out stream inverted once for each flop. scan_en also drives
 the test enable of every clock gate.
 

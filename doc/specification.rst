@@ -40,9 +40,8 @@ P was set at the first synthesis to come nearest the planned 50,000 cells, and
 K so that no chain holds more than 800 flops with about 10% spare. With two
 passes and the hierarchy kept, synthesis gave 119,706 cells; flat with one pass
 it gives 91,010 cells. A pass costs about 8,700 cells, so one pass comes
-nearest the plan. The floorplan's scan swap finds 19,324 flops, 577 of them on
-fab_clk, so 26 chains hold about 721 pixel-domain flops each, 10% under the
-limit. The plan's estimate was low in every unit; the runs record "First
+nearest the plan. The scan swap finds 18,148 flops, 594 of them on fab_clk, so
+the 26 pixel chains hold 675 or 676 flops each, 16% under the limit. The plan's estimate was low in every unit; the runs record "First
 synthesis" gives the count by unit.
 
 Pixel processing

@@ -42,11 +42,12 @@ SLVT) gave:
         90663 2.85E+04 cells
       18148 DFFHQNx1_ASAP7_75t_L
 
-Of the 18,148 flops that synthesis maps, 577 are on fab_clk, which suggested 25
-chains of about 703. The floorplan's scan swap then found 19,324 flops in the
-current RTL (the output unit's FIFO and the control clones grew when their
-fan-out was cut to 32), 750 a chain with 25 chains, only 6% under the limit.
-CLEANUP_PASSES is therefore 1 and SCAN_PIX_CHAINS 26 (about 721 a chain).
+Of the 18,148 flops, 594 are on fab_clk (the two bus stages and the fabric
+reset copies), which gives 25 chains of about 702, 12% under the 800-flop
+limit. CLEANUP_PASSES is therefore 1. SCAN_PIX_CHAINS was set to 26 from a flop
+count of 19,324 read from a stale floorplan log; the placement then stitched
+26 chains of 675 or 676 flops (16% spare). 25 chains come nearer the plan's 10%
+spare, and K returns to 25 at the next synthesis.
 
 Not checked here: timing (synthesis timing is not a sign-off figure) and the
 cell count after scan, tree and repair, which the trial placement gives.
