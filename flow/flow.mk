@@ -28,7 +28,7 @@ FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(addprefix $(FLOW_ROOT)/flow/,\
 	config.mk pins.tcl scan_swap.tcl floorplan.tcl pdn.tcl))
 GLOBAL_PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_ROOT)/,\
 	flow/scan_stitch.tcl flow/check_stage.tcl constraints/shift.sdc))
-PLACE_KEY := $(call flow_key,$(GLOBAL_PLACE_KEY),)
+PLACE_KEY := $(call flow_key,$(GLOBAL_PLACE_KEY),$(FLOW_ROOT)/flow/place_repair.tcl)
 
 .PHONY: synth floorplan place-global place check-floorplan check-floorplan-negative
 
@@ -63,7 +63,8 @@ $(FLOW_STAMPS)/place-global.$(GLOBAL_PLACE_KEY): $(FLOW_STAMPS)/floorplan.$(FLOO
 
 $(FLOW_STAMPS)/place.$(PLACE_KEY): $(FLOW_STAMPS)/place-global.$(GLOBAL_PLACE_KEY)
 	rm -f $(FLOW_STAMPS)/place.*
-	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	touch $@
 
 # Floorplan and scan targets on the placed database, which CI also hands to signoff --early. Keep-outs
