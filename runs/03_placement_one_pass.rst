@@ -42,6 +42,19 @@ Fix
 
 A setup repair now follows detailed placement in the flow
 (``flow/place_repair.tcl``), with hold left for the clock tree. Run
-``place-f2`` records the result. The RTL fixes that would leave the repair
+``place-f2`` (the same RTL and floorplan) gave:
+
+::
+
+    [INFO RSZ-0094] Found 97 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 32 instances: 15 up, 0 up match, 0 down, 17 VT
+    wns max -3.22
+    tns max -6.13
+    WORST pix_clk -3.22 u_scorer.chroma_step_max[46] -> u_scorer.chroma_threshold[13]
+    WORST fab_clk +102.06 u_stat_pipe.stat_out_side[30] -> stat_out_side[30]
+
+That is within 5% of the period at SS, with scan flops, clock gates, 5% OCV
+and the locked uncertainty, before the clock tree. Hold is not judged before
+the tree. The RTL fixes that would leave the repair
 less to do (a registered compare before the scorer's select; the take signal
 entering the input queue's select at its last gate) are open.

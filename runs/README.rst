@@ -44,3 +44,25 @@ macros over the core.
      - 114,171
      - 16,196
      - ``02_trial_placement.rst``
+   * - place-f1
+     - 9df500d
+     - detailed placement
+     - -128.3
+     - -2,697.8
+     - not judged
+     - 0.099 (placer)
+     - not run
+     - 92,334
+     - 14,365
+     - ``03_placement_one_pass.rst``
+   * - place-f2
+     - (this commit)
+     - detailed placement with setup repair
+     - -3.2
+     - -6.1
+     - not judged
+     - 0.099 (placer)
+     - not run
+     - 92,334
+     - 14,365
+     - ``03_placement_one_pass.rst``
