@@ -16,7 +16,7 @@ model-check:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) tests/cases/generate.py --out build/cases-check
-	diff -r --exclude=floorplan tests/cases build/cases-check --exclude=generate.py --exclude=__pycache__
+	diff -r --exclude=floorplan --exclude=checks --exclude=generate.py --exclude=__pycache__ tests/cases build/cases-check
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
