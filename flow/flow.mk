@@ -12,7 +12,9 @@ FLOW_VERILOG = $(abspath $(addprefix $(FLOW_ROOT)/,$(RTL_FILES)))
 # The platform's list is repeated here because a command-line value replaces it. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The stock flow's do- targets carry no order among themselves, so they run one at a time even when
+# CI runs this fragment beside the function checks.
+FLOW_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=8 \
 	VERILOG_FILES='$(FLOW_VERILOG)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(if $(CLEANUP_PASSES),CLEANUP_PASSES=$(CLEANUP_PASSES)) $(if $(SCAN_PIX_CHAINS),SCAN_PIX_CHAINS=$(SCAN_PIX_CHAINS))
