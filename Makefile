@@ -36,6 +36,7 @@ ci:
 	$(MAKE) -j 2 test ci-flow
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # placement picture for the README, drawn from the placed database
 picture: $(FLOW_STAMPS)/place.$(PLACE_KEY)

@@ -1,0 +1,91 @@
+# Project checks that signoff does not make, each with a negative test; included after flow/flow.mk
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases/checks
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD := openroad -no_init -exit -threads 1
+CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
+
+# kit views for the hand-made DEF cases and for clock timing at SS
+CHECKS_LEFS := $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CHECKS_SS_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT RVT SLVT,\
+	$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))) \
+	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(CHECKS_KIT)/lib/NLDM/$(macro).lib)
+
+# The clock tree stage is not in the flow yet. The limits have no default and must be given.
+CHECKS_CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECKS_CTS_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
+
+.PHONY: check-reset-x check-reset-x-negative check-slvt check-slvt-negative check-fanout \
+	check-fanout-negative check-scan-shift check-scan-shift-negative check-clock-tree check-clock-tree-negative
+
+# four-state reset, on the RTL
+check-reset-x:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x
+
+check-reset-x-negative:
+	mkdir -p $(CHECKS_BUILD)
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_reset_x.py --out $(CHECKS_BUILD)/reset_x_bad --reset-cycles 16 \
+	  --patch $(CHECKS_CASES)/reset_x_no_tvalid_reset.patch > $(CHECKS_BUILD)/reset_x_bad.log 2>&1; then \
+	  echo "check_reset_x passed the RTL without the reset of rgb_tvalid"; exit 1; \
+	fi
+	grep -q '^FAIL rgb_tvalid is unknown' $(CHECKS_BUILD)/reset_x_bad.log
+	@echo "check_reset_x rejected the bad input as expected"
+
+# SLVT share, on the placed database
+check-slvt: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	CHECK_DB=$(PLACED_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_slvt.tcl
+
+check-slvt-negative:
+	mkdir -p $(CHECKS_BUILD)
+	if CHECK_DB=$(CHECKS_CASES)/slvt_over.def CHECK_LEFS='$(CHECKS_LEFS)' \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_slvt.tcl > $(CHECKS_BUILD)/slvt_bad.log 2>&1; then \
+	  echo "check_slvt passed a design with a third of its cells SLVT"; exit 1; \
+	fi
+	grep -q '^FAIL SLVT share 33.3%' $(CHECKS_BUILD)/slvt_bad.log
+	@echo "check_slvt rejected the bad input as expected"
+
+# register fanout, on the placed database
+check-fanout: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	CHECK_DB=$(PLACED_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_fanout.tcl
+
+check-fanout-negative:
+	mkdir -p $(CHECKS_BUILD)
+	if CHECK_DB=$(CHECKS_CASES)/fanout_33.def CHECK_LEFS='$(CHECKS_LEFS)' \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_fanout.tcl > $(CHECKS_BUILD)/fanout_bad.log 2>&1; then \
+	  echo "check_fanout passed a register with 33 loads"; exit 1; \
+	fi
+	grep -q '^FAIL 1 register outputs over 32 leaf loads, worst 33 (u_over/QN)' $(CHECKS_BUILD)/fanout_bad.log
+	@echo "check_fanout rejected the bad input as expected"
+
+# scan shift through every chain, on the stitched and placed database
+check-scan-shift: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_shift.py $(PLACED_ODB) --out $(CHECKS_BUILD)/scan_shift
+
+check-scan-shift-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	mkdir -p $(CHECKS_BUILD)
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_shift.py $(PLACED_ODB) --out $(CHECKS_BUILD)/scan_shift_bad \
+	  --cut 'scan_pix_in[3]' > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1; then \
+	  echo "check_scan_shift passed a netlist with a cut chain"; exit 1; \
+	fi
+	grep -q '^FAIL chain scan_pix_in\[3\]: trace .*; simulation shows the pattern after' $(CHECKS_BUILD)/scan_shift_bad.log
+	@echo "check_scan_shift rejected the bad input as expected"
+
+# clock insertion delay and skew, on a database with a clock tree
+check-clock-tree:
+	CHECK_DB=$(CHECKS_CTS_DB) CHECK_SDC=$(CHECKS_CTS_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' \
+	  CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_clock_tree.tcl
+
+# Until the flow builds a tree, the negative case is the placed database, which has none.
+check-clock-tree-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	mkdir -p $(CHECKS_BUILD)
+	if CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc CHECK_LIBS='$(CHECKS_SS_LIBS)' \
+	  CLOCK_LATENCY_MAX_NS=1 CLOCK_SKEW_MAX_NS=1 \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_clock_tree.tcl > $(CHECKS_BUILD)/clock_tree_bad.log 2>&1; then \
+	  echo "check_clock_tree passed a database without a clock tree"; exit 1; \
+	fi
+	grep -q '^FAIL no clock tree for pix_clk and fab_clk' $(CHECKS_BUILD)/clock_tree_bad.log
+	@echo "check_clock_tree rejected the bad input as expected"
