@@ -5,33 +5,8 @@ if {[info exists ::env(FANOUT_LIMIT)]} {
   set limit $::env(FANOUT_LIMIT)
 }
 
-proc finish {passed text} {
-  puts [expr {$passed ? "PASS $text" : "FAIL $text"}]
-  puts [expr {$passed ? "check_fanout: PASS" : "check_fanout: FAIL"}]
-  exit [expr {$passed ? 0 : 1}]
-}
-
-# design
-if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
-  finish 0 "no database: CHECK_DB is unset or missing"
-}
-set read_error [catch {
-  if {[file extension $::env(CHECK_DB)] eq ".def"} {
-    foreach lef $::env(CHECK_LEFS) {
-      read_lef $lef
-    }
-    read_def $::env(CHECK_DB)
-  } else {
-    read_db $::env(CHECK_DB)
-  }
-} message]
-if {$read_error} {
-  finish 0 "cannot read $::env(CHECK_DB): $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  finish 0 "no block in $::env(CHECK_DB)"
-}
+set check_name check_fanout
+source [file join [file dirname [info script]] check_load.tcl]
 
 set register_pattern {^(DFF|SDF|ASYNC_DFF)}
 set repeater_pattern {^(BUF|INV|HB)}
