@@ -56,7 +56,7 @@ macros over the core.
      - 14,365
      - ``03_placement_one_pass.rst``
    * - place-f2
-     - (this commit)
+     - e0a38b2
      - detailed placement with setup repair
      - -3.2
      - -6.1
