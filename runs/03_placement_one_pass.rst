@@ -58,3 +58,10 @@ and the locked uncertainty, before the clock tree. Hold is not judged before
 the tree. The RTL fixes that would leave the repair
 less to do (a registered compare before the scorer's select; the take signal
 entering the input queue's select at its last gate) are open.
+
+A clean-clone run of ``.ci/run`` on commit e896473 (the same RTL and flow
+settings, with the stock flow's stages forced one at a time) took 51 minutes
+and passed; its setup repair ended at WNS 0.00 ps and TNS 0.00 ps, and the
+floorplan check passed 88 of 88. Why it differs from ``place-f2`` by 3 ps is
+not explained yet: both pin 8 threads, and only the checkout path and the make
+ordering changed.
