@@ -33,7 +33,7 @@ stat_in_side        in   32     fab_clk   south  its sideband
 stat_out_data       out  256    fab_clk   north  the same bus, two cycles later
 stat_out_side       out  32     fab_clk   north  its sideband, two cycles later
 scan_en             in   1      both      north  shift enable, and the clock gates' test enable
-scan_pix_in         in   K      pix_clk   north  pixel-domain scan inputs (K = 26)
+scan_pix_in         in   K      pix_clk   north  pixel-domain scan inputs (K = 27)
 scan_pix_out        out  K      pix_clk   north  pixel-domain scan outputs
 scan_fab_in         in   1      fab_clk   north  fabric-domain scan input
 scan_fab_out        out  1      fab_clk   north  fabric-domain scan output
@@ -146,7 +146,8 @@ The output register loads when rgb_tready is high or rgb_tvalid is low, so a
 sink may wait for rgb_tvalid before it raises rgb_tready. Once rgb_tvalid is
 high, rgb_tvalid, rgb_tdata, rgb_tuser and rgb_tlast hold until the cycle of the
 transfer. After a transfer the next word follows in the next cycle when one is
-ready. No word is repeated or lost under any pattern of rgb_tready.
+ready. No word is repeated or lost under any pattern of rgb_tready. While
+rgb_tvalid is low, rgb_tuser and rgb_tlast are low.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

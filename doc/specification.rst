@@ -31,7 +31,7 @@ Parameters
 Name                   Value      Meaning
 =====================  =========  ===========================================
 ``CLEANUP_PASSES``     1          number of median passes (P), 1 to 3
-``SCAN_PIX_CHAINS``    26         pixel-domain scan chains (K)
+``SCAN_PIX_CHAINS``    27         pixel-domain scan chains (K)
 stripe width (W)       32 to 512  even, set by a configuration word
 frame height (H)       8 to 8191  set by a configuration word
 =====================  =========  ===========================================
@@ -39,10 +39,12 @@ frame height (H)       8 to 8191  set by a configuration word
 P was set at the first synthesis to come nearest the planned 50,000 cells, and
 K so that no chain holds more than 800 flops with about 10% spare. With two
 passes and the hierarchy kept, synthesis gave 119,706 cells; flat with one pass
-it gives 91,010 cells. A pass costs about 8,700 cells, so one pass comes
-nearest the plan. The scan swap finds 18,148 flops, 594 of them on fab_clk, so
-the 26 pixel chains hold 675 or 676 flops each, 16% under the limit. The plan's estimate was low in every unit; the runs record "First
-synthesis" gives the count by unit.
+it gave 91,010 cells. A pass costs about 8,700 cells, so one pass comes
+nearest the plan. The plan's estimate was low in every unit; the runs record
+"First synthesis" gives the count by unit. The register clones that keep every
+register output within 32 loads bring the design to 91,531 cells and 19,727
+flops, 612 of them on fab_clk, so the 27 pixel chains hold 707 or 708 flops
+each, 11.5% under the limit.
 
 Pixel processing
 ----------------
@@ -371,9 +373,25 @@ All flops are plain D flops (the resets are synchronous). After the floorplan
 they are swapped to the kit's scan flop, SDFH, which has only an inverting
 output, so the chains invert. After global placement the flops are stitched by
 location into K pixel-domain chains and one fabric-domain chain, each within
-one domain and at most 800 flops long. The clock gates are ICGx1 cells with
+one domain and at most 800 flops long. Inside a chain the flops of one clock
+gate stay together, so that neighbours share a branch of the tree and shift
+hold needs few buffers. The clock gates are ICGx1 cells with
 scan_en on their test enable. The scan ports stand in the RTL with their
 outputs tied low.
+
+The pixel tree has its root at the pix_clk port on the west edge, and the
+fabric tree stays inside the bus span. The SRAM clock pins are hung on the
+register tree after the tree is built, about 50 ps ahead of the mean arrival at
+their own window's registers, because the SRAM views ask 50 ps of hold at every
+corner. At SS with the layout's parasitics each tree must meet these limits at
+the register clock pins:
+
+========================  ========  ==================================================
+Figure                    Limit     Reason
+========================  ========  ==================================================
+insertion delay           0.70 ns   keeps the 5% late derate on the tree under 35 ps
+skew (latest - earliest)  0.15 ns   hold repair stays near one buffer an endpoint
+========================  ========  ==================================================
 
 Floorplan
 ---------

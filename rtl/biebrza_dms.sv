@@ -2,7 +2,7 @@
 // control fan-out, and the statistics bus pipe on the fabric clock
 module biebrza_dms #(
   parameter int CLEANUP_PASSES = 1,
-  parameter int SCAN_PIX_CHAINS = 26
+  parameter int SCAN_PIX_CHAINS = 27
 ) (
   input  logic                       pix_clk,
   input  logic                       pix_rst_n,
@@ -29,28 +29,46 @@ module biebrza_dms #(
   output logic                       scan_fab_out
 );
 
-  // Control copies, one set per unit
+  // Control copies, one set per unit. The line store, the selector and each cleanup pass
+  // have a second set for their window, the candidate store one per window, the input unit
+  // two resets for its configuration and the output unit a second reset for its echo queue.
   localparam int UNIT_INPUT = 0;
   localparam int UNIT_INPUT_CONFIG = 1;
-  localparam int UNIT_LINE_STORE = 2;
-  localparam int UNIT_ESTIMATOR = 3;
-  localparam int UNIT_CONVERSION = 7;
-  localparam int UNIT_CANDIDATE = 11;
-  localparam int UNIT_SCORER = 12;
-  localparam int UNIT_SELECTOR = 13;
-  localparam int UNIT_OUTPUT = 14;
-  localparam int UNIT_CLEANUP = 15;
-  localparam int UNITS = UNIT_CLEANUP + CLEANUP_PASSES;
+  localparam int UNIT_INPUT_PHASE = 2;
+  localparam int UNIT_LINE_STORE = 3;
+  localparam int UNIT_LINE_WINDOW = 4;
+  localparam int UNIT_ESTIMATOR = 5;
+  localparam int UNIT_CONVERSION = 9;
+  localparam int UNIT_CANDIDATE = 13;
+  localparam int UNIT_SCORER = 17;
+  localparam int UNIT_SELECTOR = 18;
+  localparam int UNIT_SELECTOR_WINDOW = 19;
+  localparam int UNIT_OUTPUT = 20;
+  localparam int UNIT_OUTPUT_ECHO = 21;
+  localparam int UNIT_CLEANUP = 22;
+  localparam int UNITS = UNIT_CLEANUP + 2 * CLEANUP_PASSES;
+
+  // Cleanup pass p has unit UNIT_CLEANUP + 2p and its window the unit after it
+  function automatic logic [UNITS-1:0] cleanup_units(int offset);
+    logic [UNITS-1:0] units;
+    units = '0;
+    for (int pass = 0; pass < CLEANUP_PASSES; pass++) begin
+      units[UNIT_CLEANUP + 2 * pass + offset] = 1'b1;
+    end
+    return units;
+  endfunction
 
   localparam logic [UNITS-1:0] ONE = UNITS'(1);
-  localparam logic [UNITS-1:0] CLEANUP_UNITS = ((ONE << CLEANUP_PASSES) - ONE) << UNIT_CLEANUP;
-  localparam logic [UNITS-1:0] ADVANCE_UNITS = (ONE << UNIT_INPUT) | (ONE << UNIT_LINE_STORE)
-                                             | (ONE << UNIT_CANDIDATE) | (ONE << UNIT_SELECTOR)
-                                             | (ONE << UNIT_OUTPUT) | CLEANUP_UNITS;
+  localparam logic [UNITS-1:0] ADVANCE_UNITS = (ONE << UNIT_INPUT) | (ONE << UNIT_LINE_WINDOW)
+                                             | (((ONE << 4) - ONE) << UNIT_CANDIDATE)
+                                             | (ONE << UNIT_SELECTOR_WINDOW) | (ONE << UNIT_OUTPUT)
+                                             | cleanup_units(1);
   localparam logic [UNITS-1:0] STAGE_UNITS = (ONE << UNIT_INPUT) | (ONE << UNIT_LINE_STORE)
-                                           | (((ONE << 8) - ONE) << UNIT_ESTIMATOR)
-                                           | (ONE << UNIT_CANDIDATE) | (ONE << UNIT_SCORER)
-                                           | (ONE << UNIT_SELECTOR) | CLEANUP_UNITS;
+                                           | (ONE << UNIT_LINE_WINDOW)
+                                           | (((ONE << 12) - ONE) << UNIT_ESTIMATOR)
+                                           | (ONE << UNIT_SCORER) | (ONE << UNIT_SELECTOR)
+                                           | (ONE << UNIT_SELECTOR_WINDOW) | cleanup_units(0)
+                                           | cleanup_units(1);
 
   // Width and height copies, one per window unit outside the input unit
   localparam int COPY_LINE_STORE = 0;
@@ -93,10 +111,10 @@ module biebrza_dms #(
   logic [15:0]               echo_data;
   logic [1:0]                echo_user;
   logic                      echo_last;
-  logic [2:0]                phase_row;
-  logic [2:0]                phase_col;
+  logic [8:0]                phase_row;
+  logic [8:0]                phase_col;
   logic [CLEANUP_PASSES-1:0] cleanup_enable;
-  logic                      input_valid;
+  logic [1:0]                input_valid;
   logic                      input_sof;
   logic                      input_eol;
   logic [11:0]               input_data;
@@ -109,6 +127,7 @@ module biebrza_dms #(
     .stage_enable   (stage_enable[UNIT_INPUT]),
     .reset          (reset[UNIT_INPUT]),
     .config_reset   (reset[UNIT_INPUT_CONFIG]),
+    .phase_reset    (reset[UNIT_INPUT_PHASE]),
     .scan_en        (scan_en),
     .raw_tdata      (raw_tdata),
     .raw_tuser      (raw_tuser),
@@ -141,9 +160,9 @@ module biebrza_dms #(
 
   dms_line_store u_line_store (
     .clk          (pix_clk),
-    .advance      (advance[UNIT_LINE_STORE]),
-    .stage_enable (stage_enable[UNIT_LINE_STORE]),
-    .reset        (reset[UNIT_LINE_STORE]),
+    .advance      (advance[UNIT_LINE_WINDOW]),
+    .stage_enable (stage_enable[UNIT_LINE_WINDOW:UNIT_LINE_STORE]),
+    .reset        (reset[UNIT_LINE_WINDOW:UNIT_LINE_STORE]),
     .scan_en      (scan_en),
     .width        (width_copy[COPY_LINE_STORE*10 +: 10]),
     .height       (height_copy[COPY_LINE_STORE*13 +: 13]),
@@ -164,7 +183,7 @@ module biebrza_dms #(
   logic [3:0]   estimate_valid;
   logic [3:0]   estimate_sof;
   logic [3:0]   estimate_eol;
-  logic [143:0] estimate_rgb;
+  logic [431:0] estimate_rgb;
 
   dms_estimator #(
     .DIRECTION (0)
@@ -181,7 +200,7 @@ module biebrza_dms #(
     .out_valid    (estimate_valid[0]),
     .out_sof      (estimate_sof[0]),
     .out_eol      (estimate_eol[0]),
-    .out_rgb      (estimate_rgb[0*36 +: 36])
+    .out_rgb      (estimate_rgb[0*108 +: 108])
   );
 
   dms_estimator #(
@@ -199,7 +218,7 @@ module biebrza_dms #(
     .out_valid    (estimate_valid[1]),
     .out_sof      (estimate_sof[1]),
     .out_eol      (estimate_eol[1]),
-    .out_rgb      (estimate_rgb[1*36 +: 36])
+    .out_rgb      (estimate_rgb[1*108 +: 108])
   );
 
   dms_estimator #(
@@ -217,7 +236,7 @@ module biebrza_dms #(
     .out_valid    (estimate_valid[2]),
     .out_sof      (estimate_sof[2]),
     .out_eol      (estimate_eol[2]),
-    .out_rgb      (estimate_rgb[2*36 +: 36])
+    .out_rgb      (estimate_rgb[2*108 +: 108])
   );
 
   dms_estimator #(
@@ -235,11 +254,12 @@ module biebrza_dms #(
     .out_valid    (estimate_valid[3]),
     .out_sof      (estimate_sof[3]),
     .out_eol      (estimate_eol[3]),
-    .out_rgb      (estimate_rgb[3*36 +: 36])
+    .out_rgb      (estimate_rgb[3*108 +: 108])
   );
 
-  // Conversion lanes. The four lanes carry the same framing, and lane H's goes on.
-  logic [3:0]   convert_valid;
+  // Conversion lanes. The four lanes carry the same framing, and each candidate store takes
+  // that of its own lane, with two copies of the valid.
+  logic [7:0]   convert_valid;
   logic [3:0]   convert_sof;
   logic [3:0]   convert_eol;
   logic [255:0] convert_words;
@@ -252,8 +272,8 @@ module biebrza_dms #(
     .in_valid     (estimate_valid[0]),
     .in_sof       (estimate_sof[0]),
     .in_eol       (estimate_eol[0]),
-    .in_rgb       (estimate_rgb[0*36 +: 36]),
-    .out_valid    (convert_valid[0]),
+    .in_rgb       (estimate_rgb[0*108 +: 108]),
+    .out_valid    (convert_valid[0*2 +: 2]),
     .out_sof      (convert_sof[0]),
     .out_eol      (convert_eol[0]),
     .out_word     (convert_words[0*64 +: 64])
@@ -267,8 +287,8 @@ module biebrza_dms #(
     .in_valid     (estimate_valid[1]),
     .in_sof       (estimate_sof[1]),
     .in_eol       (estimate_eol[1]),
-    .in_rgb       (estimate_rgb[1*36 +: 36]),
-    .out_valid    (convert_valid[1]),
+    .in_rgb       (estimate_rgb[1*108 +: 108]),
+    .out_valid    (convert_valid[1*2 +: 2]),
     .out_sof      (convert_sof[1]),
     .out_eol      (convert_eol[1]),
     .out_word     (convert_words[1*64 +: 64])
@@ -282,8 +302,8 @@ module biebrza_dms #(
     .in_valid     (estimate_valid[2]),
     .in_sof       (estimate_sof[2]),
     .in_eol       (estimate_eol[2]),
-    .in_rgb       (estimate_rgb[2*36 +: 36]),
-    .out_valid    (convert_valid[2]),
+    .in_rgb       (estimate_rgb[2*108 +: 108]),
+    .out_valid    (convert_valid[2*2 +: 2]),
     .out_sof      (convert_sof[2]),
     .out_eol      (convert_eol[2]),
     .out_word     (convert_words[2*64 +: 64])
@@ -297,8 +317,8 @@ module biebrza_dms #(
     .in_valid     (estimate_valid[3]),
     .in_sof       (estimate_sof[3]),
     .in_eol       (estimate_eol[3]),
-    .in_rgb       (estimate_rgb[3*36 +: 36]),
-    .out_valid    (convert_valid[3]),
+    .in_rgb       (estimate_rgb[3*108 +: 108]),
+    .out_valid    (convert_valid[3*2 +: 2]),
     .out_sof      (convert_sof[3]),
     .out_eol      (convert_eol[3]),
     .out_word     (convert_words[3*64 +: 64])
@@ -309,49 +329,52 @@ module biebrza_dms #(
   logic          candidate_sof;
   logic          candidate_eol;
   logic [1007:0] candidate_lab;
+  logic [111:0]  candidate_lab_centre;
   logic [143:0]  candidate_rgb4;
 
   dms_candidate_store u_candidate_store (
-    .clk          (pix_clk),
-    .advance      (advance[UNIT_CANDIDATE]),
-    .stage_enable (stage_enable[UNIT_CANDIDATE]),
-    .reset        (reset[UNIT_CANDIDATE]),
-    .scan_en      (scan_en),
-    .width        (width_copy[COPY_CANDIDATE*10 +: 10]),
-    .height       (height_copy[COPY_CANDIDATE*13 +: 13]),
-    .in_valid     (convert_valid[0]),
-    .in_sof       (convert_sof[0]),
-    .in_eol       (convert_eol[0]),
-    .in_words     (convert_words),
-    .out_valid    (candidate_valid),
-    .out_sof      (candidate_sof),
-    .out_eol      (candidate_eol),
-    .out_lab      (candidate_lab),
-    .out_rgb4     (candidate_rgb4)
+    .clk            (pix_clk),
+    .advance        (advance[UNIT_CANDIDATE +: 4]),
+    .stage_enable   (stage_enable[UNIT_CANDIDATE +: 4]),
+    .reset          (reset[UNIT_CANDIDATE +: 4]),
+    .scan_en        (scan_en),
+    .width          (width_copy[COPY_CANDIDATE*10 +: 10]),
+    .height         (height_copy[COPY_CANDIDATE*13 +: 13]),
+    .in_valid       (convert_valid),
+    .in_sof         (convert_sof),
+    .in_eol         (convert_eol),
+    .in_words       (convert_words),
+    .out_valid      (candidate_valid),
+    .out_sof        (candidate_sof),
+    .out_eol        (candidate_eol),
+    .out_lab        (candidate_lab),
+    .out_lab_centre (candidate_lab_centre),
+    .out_rgb4       (candidate_rgb4)
   );
 
   // Scorer
-  logic         score_valid;
+  logic [1:0]   score_valid;
   logic         score_sof;
   logic         score_eol;
   logic [11:0]  score_counts;
   logic [143:0] score_rgb4;
 
   dms_scorer u_scorer (
-    .clk          (pix_clk),
-    .stage_enable (stage_enable[UNIT_SCORER]),
-    .reset        (reset[UNIT_SCORER]),
-    .scan_en      (scan_en),
-    .in_valid     (candidate_valid),
-    .in_sof       (candidate_sof),
-    .in_eol       (candidate_eol),
-    .in_lab       (candidate_lab),
-    .in_rgb4      (candidate_rgb4),
-    .out_valid    (score_valid),
-    .out_sof      (score_sof),
-    .out_eol      (score_eol),
-    .out_counts   (score_counts),
-    .out_rgb4     (score_rgb4)
+    .clk            (pix_clk),
+    .stage_enable   (stage_enable[UNIT_SCORER]),
+    .reset          (reset[UNIT_SCORER]),
+    .scan_en        (scan_en),
+    .in_valid       (candidate_valid),
+    .in_sof         (candidate_sof),
+    .in_eol         (candidate_eol),
+    .in_lab         (candidate_lab),
+    .in_lab_centre  (candidate_lab_centre),
+    .in_rgb4        (candidate_rgb4),
+    .out_valid      (score_valid),
+    .out_sof        (score_sof),
+    .out_eol        (score_eol),
+    .out_counts     (score_counts),
+    .out_rgb4       (score_rgb4)
   );
 
   // Selector, the head of the cleanup chain
@@ -362,9 +385,9 @@ module biebrza_dms #(
 
   dms_selector u_selector (
     .clk          (pix_clk),
-    .advance      (advance[UNIT_SELECTOR]),
-    .stage_enable (stage_enable[UNIT_SELECTOR]),
-    .reset        (reset[UNIT_SELECTOR]),
+    .advance      (advance[UNIT_SELECTOR_WINDOW]),
+    .stage_enable (stage_enable[UNIT_SELECTOR_WINDOW:UNIT_SELECTOR]),
+    .reset        (reset[UNIT_SELECTOR_WINDOW:UNIT_SELECTOR]),
     .scan_en      (scan_en),
     .width        (width_copy[COPY_SELECTOR*10 +: 10]),
     .height       (height_copy[COPY_SELECTOR*13 +: 13]),
@@ -383,9 +406,9 @@ module biebrza_dms #(
   if (CLEANUP_PASSES > 0) begin : g_clean_0
     dms_cleanup u_clean (
       .clk          (pix_clk),
-      .advance      (advance[UNIT_CLEANUP+0]),
-      .stage_enable (stage_enable[UNIT_CLEANUP+0]),
-      .reset        (reset[UNIT_CLEANUP+0]),
+      .advance      (advance[UNIT_CLEANUP+1]),
+      .stage_enable (stage_enable[UNIT_CLEANUP+0 +: 2]),
+      .reset        (reset[UNIT_CLEANUP+0 +: 2]),
       .scan_en      (scan_en),
       .width        (width_copy[(COPY_CLEANUP+0)*10 +: 10]),
       .height       (height_copy[(COPY_CLEANUP+0)*13 +: 13]),
@@ -404,9 +427,9 @@ module biebrza_dms #(
   if (CLEANUP_PASSES > 1) begin : g_clean_1
     dms_cleanup u_clean (
       .clk          (pix_clk),
-      .advance      (advance[UNIT_CLEANUP+1]),
-      .stage_enable (stage_enable[UNIT_CLEANUP+1]),
-      .reset        (reset[UNIT_CLEANUP+1]),
+      .advance      (advance[UNIT_CLEANUP+3]),
+      .stage_enable (stage_enable[UNIT_CLEANUP+2 +: 2]),
+      .reset        (reset[UNIT_CLEANUP+2 +: 2]),
       .scan_en      (scan_en),
       .width        (width_copy[(COPY_CLEANUP+1)*10 +: 10]),
       .height       (height_copy[(COPY_CLEANUP+1)*13 +: 13]),
@@ -425,9 +448,9 @@ module biebrza_dms #(
   if (CLEANUP_PASSES > 2) begin : g_clean_2
     dms_cleanup u_clean (
       .clk          (pix_clk),
-      .advance      (advance[UNIT_CLEANUP+2]),
-      .stage_enable (stage_enable[UNIT_CLEANUP+2]),
-      .reset        (reset[UNIT_CLEANUP+2]),
+      .advance      (advance[UNIT_CLEANUP+5]),
+      .stage_enable (stage_enable[UNIT_CLEANUP+4 +: 2]),
+      .reset        (reset[UNIT_CLEANUP+4 +: 2]),
       .scan_en      (scan_en),
       .width        (width_copy[(COPY_CLEANUP+2)*10 +: 10]),
       .height       (height_copy[(COPY_CLEANUP+2)*13 +: 13]),
@@ -447,7 +470,7 @@ module biebrza_dms #(
   dms_output u_output (
     .clk          (pix_clk),
     .advance      (advance[UNIT_OUTPUT]),
-    .reset        (reset[UNIT_OUTPUT]),
+    .reset        (reset[UNIT_OUTPUT_ECHO:UNIT_OUTPUT]),
     .height       (height),
     .in_valid     (chain_valid[CLEANUP_PASSES]),
     .in_sof       (chain_sof[CLEANUP_PASSES]),

@@ -2,19 +2,21 @@
 // The fixed matrix runs as shift-and-add over two stages, each tristimulus
 // value takes three stages of cube root, and the last three stages form the
 // lightness and the two clamped opponent terms. The RGB travels alongside.
+// The estimator sends its RGB in three register copies, one for the products of
+// each matrix row, and the RGB pipe takes the third.
 module dms_conversion (
-  input  logic        clk,
-  input  logic        stage_enable,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic        in_valid,
-  input  logic        in_sof,
-  input  logic        in_eol,
-  input  logic [35:0] in_rgb,
-  output logic        out_valid,
-  output logic        out_sof,
-  output logic        out_eol,
-  output logic [63:0] out_word
+  input  logic         clk,
+  input  logic         stage_enable,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic         in_sof,
+  input  logic         in_eol,
+  input  logic [107:0] in_rgb,
+  output logic [1:0]   out_valid,
+  output logic         out_sof,
+  output logic         out_eol,
+  output logic [63:0]  out_word
 );
 
   localparam int LATENCY = 8;
@@ -54,7 +56,7 @@ module dms_conversion (
       assign valid_in = in_valid;
       assign sof_in = in_sof;
       assign eol_in = in_eol;
-      assign rgb_in = in_rgb;
+      assign rgb_in = in_rgb[2*36 +: 36];
     end else begin : g_next
       assign valid_in = valid_pipe[stage - 1];
       assign sof_in = sof_pipe[stage - 1];
@@ -62,26 +64,32 @@ module dms_conversion (
       assign rgb_in = rgb_pipe[stage - 1];
     end
 
-    always_ff @(posedge stage_clks[stage]) begin
+    // The valid stages stay apart from the output copy below, which synthesis would merge
+    (* keep *) always_ff @(posedge stage_clks[stage]) begin
       if (reset) begin
         valid_pipe[stage] <= 1'b0;
       end else begin
         valid_pipe[stage] <= valid_in;
       end
+    end
+
+    always_ff @(posedge stage_clks[stage]) begin
       sof_pipe[stage] <= sof_in;
       eol_pipe[stage] <= eol_in;
       rgb_pipe[stage] <= rgb_in;
     end
   end
 
-  // Stage 1: matrix products as signed-digit shift-and-add
-  logic [11:0] red;
-  logic [11:0] green;
-  logic [11:0] blue;
+  // Stage 1: matrix products as signed-digit shift-and-add, row r from copy r of the RGB
+  logic [2:0][11:0] red;
+  logic [2:0][11:0] green;
+  logic [2:0][11:0] blue;
 
-  assign red = in_rgb[35:24];
-  assign green = in_rgb[23:12];
-  assign blue = in_rgb[11:0];
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      {red[r], green[r], blue[r]} = in_rgb[r*36 +: 36];
+    end
+  end
 
   function automatic logic [21:0] widen(input logic [11:0] value);
     return {10'd0, value};
@@ -98,15 +106,16 @@ module dms_conversion (
   logic [21:0] z_blue;
 
   always_ff @(posedge product_clk) begin
-    x_red <= (widen(red) << 9) - (widen(red) << 6) - (widen(red) << 2);
-    x_green <= (widen(green) << 8) + (widen(green) << 7) + widen(green);
-    x_blue <= (widen(blue) << 7) + (widen(blue) << 6) + (widen(blue) << 1) + widen(blue);
-    y_red <= (widen(red) << 8) - (widen(red) << 5) - (widen(red) << 3) + (widen(red) << 1);
-    y_green <= (widen(green) << 10) - (widen(green) << 8) - (widen(green) << 5) - (widen(green) << 2);
-    y_blue <= (widen(blue) << 6) + (widen(blue) << 3) + (widen(blue) << 1);
-    z_red <= (widen(red) << 4) + (widen(red) << 1);
-    z_green <= (widen(green) << 7) - (widen(green) << 4);
-    z_blue <= (widen(blue) << 10) - (widen(blue) << 7) - (widen(blue) << 1);
+    x_red <= (widen(red[0]) << 9) - (widen(red[0]) << 6) - (widen(red[0]) << 2);
+    x_green <= (widen(green[0]) << 8) + (widen(green[0]) << 7) + widen(green[0]);
+    x_blue <= (widen(blue[0]) << 7) + (widen(blue[0]) << 6) + (widen(blue[0]) << 1) + widen(blue[0]);
+    y_red <= (widen(red[1]) << 8) - (widen(red[1]) << 5) - (widen(red[1]) << 3) + (widen(red[1]) << 1);
+    y_green <= (widen(green[1]) << 10) - (widen(green[1]) << 8) - (widen(green[1]) << 5)
+             - (widen(green[1]) << 2);
+    y_blue <= (widen(blue[1]) << 6) + (widen(blue[1]) << 3) + (widen(blue[1]) << 1);
+    z_red <= (widen(red[2]) << 4) + (widen(red[2]) << 1);
+    z_green <= (widen(green[2]) << 7) - (widen(green[2]) << 4);
+    z_blue <= (widen(blue[2]) << 10) - (widen(blue[2]) << 7) - (widen(blue[2]) << 1);
   end
 
   // Stage 2: row sums, rounded to 12 bits
@@ -186,7 +195,12 @@ module dms_conversion (
     lab_8 <= {lightness_7, a_clamped, b_clamped};
   end
 
-  assign out_valid = valid_pipe[LATENCY - 1];
+  // Second copy of the output valid, for the candidate store's position counters
+  logic valid_copy;
+
+  (* keep *) always_ff @(posedge output_clk) valid_copy <= ~reset & valid_pipe[LATENCY - 2];
+
+  assign out_valid = {valid_copy, valid_pipe[LATENCY - 1]};
   assign out_sof = sof_pipe[LATENCY - 1];
   assign out_eol = eol_pipe[LATENCY - 1];
   assign out_word = {rgb_pipe[LATENCY - 1], lab_8};

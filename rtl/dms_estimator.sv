@@ -3,6 +3,8 @@
 // nearest green on each side of the step, the first two red and blue samples of
 // the ring and the two greens that give each ring tap its green reference. The
 // later stages only mux and add, so no colour decode sits in front of an adder.
+// The use-green flags are kept in two register copies and the output in three,
+// one for each row of the conversion matrix, as each reaches many gates.
 module dms_estimator #(
   parameter int DIRECTION = 0
 ) (
@@ -18,7 +20,7 @@ module dms_estimator #(
   output logic         out_valid,
   output logic         out_sof,
   output logic         out_eol,
-  output logic [35:0]  out_rgb
+  output logic [107:0] out_rgb
 );
 
   localparam int LATENCY = 5;
@@ -241,13 +243,18 @@ module dms_estimator #(
   logic [8:0] blue_second_1;
   logic blue_use_green_1;
 
+  // The centre bits of the three line selects are equal, and one merged register would
+  // drive the selects of all three, so the three are kept apart
+  (* keep *) always_ff @(posedge decode_clk) begin
+    green_u_1 <= green_u;
+    green_v_1 <= green_v;
+    green_z_1 <= green_z;
+  end
+
   always_ff @(posedge decode_clk) begin
     taps_1 <= in_taps;
     first_green_1 <= first_green;
     second_green_1 <= second_green;
-    green_u_1 <= green_u;
-    green_v_1 <= green_v;
-    green_z_1 <= green_z;
     red_first_1 <= red_first;
     red_second_1 <= red_second;
     red_use_green_1 <= red_use_green;
@@ -353,8 +360,8 @@ module dms_estimator #(
   logic [12:0] blue_value_sum_3;
   logic [12:0] red_reference_sum_3;
   logic [12:0] blue_reference_sum_3;
-  logic red_use_green_3;
-  logic blue_use_green_3;
+  logic [1:0] red_use_green_3;
+  logic [1:0] blue_use_green_3;
 
   always_ff @(posedge pair_clk) begin
     green_3 <= green_2;
@@ -362,15 +369,29 @@ module dms_estimator #(
     blue_value_sum_3 <= blue_value_sum_2;
     red_reference_sum_3 <= red_reference_sum;
     blue_reference_sum_3 <= blue_reference_sum;
-    red_use_green_3 <= red_use_green_2;
-    blue_use_green_3 <= blue_use_green_2;
+  end
+
+  // Two copies of each use-green flag, for the low four and the high eight bits of G, as
+  // the low bits reach more gates of the adder
+  for (genvar c = 0; c < 2; c++) begin : g_use_green
+    logic red_copy;
+    logic blue_copy;
+
+    (* keep *) always_ff @(posedge pair_clk) begin
+      red_copy <= red_use_green_2;
+      blue_copy <= blue_use_green_2;
+    end
+
+    assign red_use_green_3[c] = red_copy;
+    assign blue_use_green_3[c] = blue_copy;
   end
 
   // Stage 4: (2G + sample sum - reference sum + 1) >> 1, a 15-bit two's complement value
-  function automatic logic [14:0] combine(input logic [11:0] green_value, input logic use_green,
-                                          input logic [12:0] value_sum, input logic [12:0] reference_sum);
+  function automatic logic [14:0] combine(input logic [11:0] green_value, input logic [1:0] use_green,
+                                          input logic [12:0] value_sum,
+                                          input logic [12:0] reference_sum);
     logic [15:0] sum;
-    sum = {3'b000, green_value & {12{use_green}}, 1'b0}
+    sum = {3'b000, green_value & {{8{use_green[1]}}, {4{use_green[0]}}}, 1'b0}
         + {3'b000, value_sum}
         - {3'b000, reference_sum}
         + 16'd1;
@@ -387,13 +408,17 @@ module dms_estimator #(
     blue_4 <= combine(green_3, blue_use_green_3, blue_value_sum_3, blue_reference_sum_3);
   end
 
-  // Stage 5: clamp to 0..4095
+  // Stage 5: clamp to 0..4095, in three copies for the three rows of the conversion matrix
   function automatic logic [11:0] clamp12(input logic [14:0] value);
     return (value[11:0] | {12{value[13] || value[12]}}) & {12{!value[14]}};
   endfunction
 
-  always_ff @(posedge output_clk) begin
-    out_rgb <= {clamp12(red_4), green_4, clamp12(blue_4)};
+  for (genvar c = 0; c < 3; c++) begin : g_output
+    logic [35:0] rgb;
+
+    (* keep *) always_ff @(posedge output_clk) rgb <= {clamp12(red_4), green_4, clamp12(blue_4)};
+
+    assign out_rgb[c*36 +: 36] = rgb;
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // framed into rows of the active width, and the unit adds the padding, the border
 // gap after each row, the flush rows and the drain itself. Slots wait in a
 // two-entry queue that the pipeline empties by one on every advance, so a word
-// taken while the advance enable falls is kept.
+// taken while the advance enable falls is kept. The slot valid and the pattern phase
+// leave in several register copies, each for its own share of the loads behind them.
 module dms_input #(
   parameter int CLEANUP_PASSES = 2
 ) (
@@ -12,6 +13,7 @@ module dms_input #(
   input  logic                      stage_enable,
   input  logic                      reset,
   input  logic                      config_reset,
+  input  logic                      phase_reset,
   input  logic                      scan_en,
   input  logic [15:0]               raw_tdata,
   input  logic [1:0]                raw_tuser,
@@ -26,10 +28,10 @@ module dms_input #(
   output logic                      echo_last,
   output logic [9:0]                width,
   output logic [12:0]               height,
-  output logic [2:0]                phase_row,
-  output logic [2:0]                phase_col,
+  output logic [8:0]                phase_row,
+  output logic [8:0]                phase_col,
   output logic [CLEANUP_PASSES-1:0] cleanup_enable,
-  output logic                      out_valid,
+  output logic [1:0]                out_valid,
   output logic                      out_sof,
   output logic                      out_eol,
   output logic [11:0]               out_data
@@ -140,6 +142,7 @@ module dms_input #(
 
   logic [1:0]  queue_count;
   logic        queue_head;
+  logic        queue_head_next;
   logic        queue_tail;
   logic [14:0] queue [2];
 
@@ -367,16 +370,43 @@ module dms_input #(
     if (config_reset) begin
       width <= 10'd512;
       height <= 13'd1024;
-      phase_row <= 3'd0;
-      phase_col <= 3'd0;
       cleanup_enable <= '1;
     end else if (start) begin
       width <= start_width;
       height <= start_height;
-      phase_row <= start_phase_row;
-      phase_col <= start_phase_col;
       cleanup_enable <= start_enable;
     end
+  end
+
+  // Pattern phase, one copy for each of the line store's tap groups. All copies load the
+  // next state of the first, so the reset reaches that logic once.
+  logic [2:0] phase_row_next;
+  logic [2:0] phase_col_next;
+
+  always_comb begin
+    if (phase_reset) begin
+      phase_row_next = 3'd0;
+      phase_col_next = 3'd0;
+    end else if (start) begin
+      phase_row_next = start_phase_row;
+      phase_col_next = start_phase_col;
+    end else begin
+      phase_row_next = phase_row[2:0];
+      phase_col_next = phase_col[2:0];
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_phase
+    logic [2:0] row;
+    logic [2:0] col;
+
+    (* keep *) always_ff @(posedge clk) begin
+      row <= phase_row_next;
+      col <= phase_col_next;
+    end
+
+    assign phase_row[c*3 +: 3] = row;
+    assign phase_col[c*3 +: 3] = col;
   end
 
   // Echo request
@@ -395,17 +425,27 @@ module dms_input #(
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
-      queue_head <= 1'b0;
       queue_tail <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
       if (push) begin
         queue_tail <= ~queue_tail;
       end
-      if (pop) begin
-        queue_head <= ~queue_head;
-      end
     end
+  end
+
+  // Two copies of the head pointer, each selecting half of the head
+  logic [1:0] head_select;
+
+  assign queue_head = head_select[0];
+  assign queue_head_next = ~reset & (queue_head ^ pop);
+
+  for (genvar c = 0; c < 2; c++) begin : g_head
+    logic head_copy;
+
+    (* keep *) always_ff @(posedge clk) head_copy <= queue_head_next;
+
+    assign head_select[c] = head_copy;
   end
 
   always_ff @(posedge clk) begin
@@ -420,7 +460,7 @@ module dms_input #(
   logic [14:0] head;
 
   assign queued = queue_count != 2'd0;
-  assign head = queue[queue_head];
+  assign head = {queue[head_select[0]][14:6], queue[head_select[1]][5:0]};
 
   dms_clock_gate u_gate_slot (
     .clk         (clk),
@@ -431,15 +471,26 @@ module dms_input #(
 
   always_ff @(posedge slot_clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
       out_sof <= 1'b0;
       out_eol <= 1'b0;
     end else begin
-      out_valid <= queued & head[14];
       out_sof <= queued & head[13];
       out_eol <= queued & head[12];
     end
     out_data <= head[11:0];
+  end
+
+  // Two copies of the slot valid, for the window's slot logic and its position counters
+  logic valid_next;
+
+  assign valid_next = ~reset & queued & head[14];
+
+  for (genvar c = 0; c < 2; c++) begin : g_valid
+    logic valid_copy;
+
+    (* keep *) always_ff @(posedge slot_clk) valid_copy <= valid_next;
+
+    assign out_valid[c] = valid_copy;
   end
 
 endmodule

@@ -1,18 +1,18 @@
 // Raw line store: the 5x5 window of the raw stream with the colour of every tap, taken
 // from the tap's mirrored source pixel and the pattern phase. Each of the four estimators
 // gets its own registered copy of taps and colours to keep the fan-out low. Latency is the
-// two column slots of the window plus two cycles.
+// two column slots of the window plus two cycles. Stage enable and reset [1] are the window's.
 module dms_line_store (
   input  logic          clk,
   input  logic          advance,
-  input  logic          stage_enable,
-  input  logic          reset,
+  input  logic [1:0]    stage_enable,
+  input  logic [1:0]    reset,
   input  logic          scan_en,
   input  logic [9:0]    width,
   input  logic [12:0]   height,
-  input  logic [2:0]    phase_row,
-  input  logic [2:0]    phase_col,
-  input  logic          in_valid,
+  input  logic [8:0]    phase_row,
+  input  logic [8:0]    phase_col,
+  input  logic [1:0]    in_valid,
   input  logic          in_sof,
   input  logic          in_eol,
   input  logic [11:0]   in_data,
@@ -59,12 +59,13 @@ module dms_line_store (
   dms_window #(
     .RADIUS     (2),
     .DATA_WIDTH (12),
-    .SIDE_WIDTH (1)
+    .SIDE_WIDTH (1),
+    .PHASES     (1'b1)
   ) u_window (
     .clk            (clk),
     .advance        (advance),
-    .stage_enable   (stage_enable),
-    .reset          (reset),
+    .stage_enable   (stage_enable[1]),
+    .reset          (reset[1]),
     .scan_en        (scan_en),
     .width          (width),
     .height         (height),
@@ -79,21 +80,23 @@ module dms_line_store (
     .out_row        (),
     .out_col        (),
     .out_taps       (window_taps),
+    .out_centre     (),
     .out_top        (),
     .out_side       (),
     .out_row_mirror (row_source),
     .out_col_mirror (col_source)
   );
 
-  // Colour map
+  // Colour map. Tap rows and columns 0 and 1, 2 and 3, and 4 each take their own copy of
+  // the phase.
   logic [2:0]  pattern_row [5];
   logic [2:0]  pattern_col [5];
   logic [49:0] colours;
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      pattern_row[i] = wrap6({1'b0, row_source[i*3 +: 3]} + {1'b0, phase_row});
-      pattern_col[i] = wrap6({1'b0, col_source[i*3 +: 3]} + {1'b0, phase_col});
+      pattern_row[i] = wrap6({1'b0, row_source[i*3 +: 3]} + {1'b0, phase_row[(i/2)*3 +: 3]});
+      pattern_col[i] = wrap6({1'b0, col_source[i*3 +: 3]} + {1'b0, phase_col[(i/2)*3 +: 3]});
     end
     for (int i = 0; i < 5; i++) begin
       for (int j = 0; j < 5; j++) begin
@@ -110,7 +113,7 @@ module dms_line_store (
 
     dms_clock_gate u_gate_copy (
       .clk         (clk),
-      .enable      (stage_enable),
+      .enable      (stage_enable[0]),
       .test_enable (scan_en),
       .gated_clk   (copy_clk)
     );
@@ -128,13 +131,13 @@ module dms_line_store (
 
   dms_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (stage_enable),
+    .enable      (stage_enable[0]),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
-    if (reset) begin
+    if (reset[0]) begin
       out_valid <= 1'b0;
       out_sof <= 1'b0;
       out_eol <= 1'b0;

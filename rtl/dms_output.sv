@@ -3,11 +3,12 @@
 // open, from the slot with sof to pixel (H-1, W-1), so rows from H on are
 // dropped. In an advancing cycle without a pixel the oldest echo is pushed
 // instead. rgb_tready loads the output register directly; the advance enable sees
-// a read only through the registered occupancy, one cycle later.
+// a read only through the registered occupancy, one cycle later. Reset [0] clears the
+// FIFO and the output register, reset [1] the frame window and the echo queue.
 module dms_output (
   input  logic        clk,
   input  logic        advance,
-  input  logic        reset,
+  input  logic [1:0]  reset,
   input  logic [12:0] height,
   input  logic        in_valid,
   input  logic        in_sof,
@@ -43,7 +44,7 @@ module dms_output (
   assign frame_end = pixel & in_eol & last_row;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[1]) begin
       in_frame <= 1'b0;
       frame_done <= 1'b0;
     end else begin
@@ -66,12 +67,12 @@ module dms_output (
     end
   end
 
-  // Both queues keep binary pointers, which take the reset, and one-hot copies of their
-  // next values, which select the entries. The one-hot copies take no reset: they follow
-  // the binary pointers from the edge after a reset, before any use. The entry under the
-  // write pointer takes the input in every cycle and keeps it when the pointer moves on.
-  // Each queue is split into slices of at most 13 bits, each with its own one-hot copies,
-  // so that no select register drives more than 32 loads.
+  // Both queues keep binary pointers and one-hot copies of them, which select the entries.
+  // Pointers and copies load the same next values, and the reset clears those next values
+  // rather than each register, so the copies reset with the pointers and the reset copy
+  // gains no loads. The entry under the write pointer takes the input in every cycle and
+  // keeps it when the pointer moves on. Each queue is split into slices of at most 10 bits,
+  // each with its own one-hot copies, so that no select register drives more than 24 loads.
 
   // Echo queue: {last, user, data}
   localparam int ECHO_SLICES = 2;
@@ -88,23 +89,16 @@ module dms_output (
   logic [18:0] echo_word;
 
   assign echo_send = advance & ~keep & (echo_count != 3'd0);
-  assign echo_count_next = echo_count + {2'b00, echo_valid} - {2'b00, echo_send};
-  assign echo_write_next = echo_write_pointer + {1'b0, echo_valid};
-  assign echo_read_next = echo_read_pointer + {1'b0, echo_send};
+  assign echo_count_next = reset[1] ? 3'd0 : echo_count + {2'b00, echo_valid} - {2'b00, echo_send};
+  assign echo_write_next = reset[1] ? 2'd0 : echo_write_pointer + {1'b0, echo_valid};
+  assign echo_read_next = reset[1] ? 2'd0 : echo_read_pointer + {1'b0, echo_send};
   assign echo_in = {echo_last, echo_user, echo_data};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      echo_write_pointer <= '0;
-      echo_read_pointer <= '0;
-      echo_count <= '0;
-      echo_release <= 1'b0;
-    end else begin
-      echo_write_pointer <= echo_write_next;
-      echo_read_pointer <= echo_read_next;
-      echo_count <= echo_count_next;
-      echo_release <= echo_send;
-    end
+    echo_write_pointer <= echo_write_next;
+    echo_read_pointer <= echo_read_next;
+    echo_count <= echo_count_next;
+    echo_release <= echo_send & ~reset[1];
   end
 
   for (genvar c = 0; c < ECHO_SLICES; c++) begin : g_echo
@@ -146,8 +140,8 @@ module dms_output (
   // FIFO: {last, user, data}. The admit rule keeps at least five words free, so the
   // entry under the write pointer never holds a waiting word.
   localparam int WORD = 39;
-  localparam int SLICES = 3;
-  localparam int SLICE = 13;
+  localparam int SLICES = 4;
+  localparam int SLICE = 10;
 
   logic [3:0]      write_pointer;
   logic [3:0]      read_pointer;
@@ -164,26 +158,22 @@ module dms_output (
   assign push = pixel | echo_send;
   assign push_word = keep ? {in_eol, 1'b0, in_sof, in_rgb}
                           : {echo_word[18:16], 20'd0, echo_word[15:0]};
-  assign write_next = write_pointer + {3'd0, push};
-  assign read_next = read_pointer + {3'd0, read};
+  assign write_next = reset[0] ? 4'd0 : write_pointer + {3'd0, push};
+  assign read_next = reset[0] ? 4'd0 : read_pointer + {3'd0, read};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-    end else begin
-      write_pointer <= write_next;
-      read_pointer <= read_next;
-    end
+    write_pointer <= write_next;
+    read_pointer <= read_next;
   end
 
   for (genvar c = 0; c < SLICES; c++) begin : g_fifo
     localparam int LOW = c * SLICE;
+    localparam int SIZE = (c == SLICES - 1) ? WORD - LOW : SLICE;
 
-    logic [SLICE-1:0] entry [DEPTH];
+    logic [SIZE-1:0]  entry [DEPTH];
     logic [DEPTH-1:0] write_select;
     logic [DEPTH-1:0] read_select;
-    logic [SLICE-1:0] word;
+    logic [SIZE-1:0]  word;
 
     (* keep *) always_ff @(posedge clk) write_select <= DEPTH'(1) << write_next;
     (* keep *) always_ff @(posedge clk) read_select <= DEPTH'(1) << read_next;
@@ -191,7 +181,7 @@ module dms_output (
     always_ff @(posedge clk) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (write_select[i]) begin
-          entry[i] <= push_word[LOW +: SLICE];
+          entry[i] <= push_word[LOW +: SIZE];
         end
       end
     end
@@ -199,11 +189,11 @@ module dms_output (
     always_comb begin
       word = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        word = word | (entry[i] & {SLICE{read_select[i]}});
+        word = word | (entry[i] & {SIZE{read_select[i]}});
       end
     end
 
-    assign head[LOW +: SLICE] = word;
+    assign head[LOW +: SIZE] = word;
   end
 
   // Output register. It also loads while empty, so a word never waits for rgb_tready.
@@ -212,7 +202,7 @@ module dms_output (
   assign read = load & available;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[0]) begin
       rgb_tvalid <= 1'b0;
       occupancy <= '0;
     end else begin
@@ -223,9 +213,19 @@ module dms_output (
     end
   end
 
+  // rgb_tuser and rgb_tlast load low when no word is available, so they are never unknown
+  // after a reset and stay low while rgb_tvalid is low
+  always_ff @(posedge clk) begin
+    if (reset[0]) begin
+      {rgb_tlast, rgb_tuser} <= '0;
+    end else if (load) begin
+      {rgb_tlast, rgb_tuser} <= head[WORD-1:36] & {3{available}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      {rgb_tlast, rgb_tuser, rgb_tdata} <= head;
+      rgb_tdata <= head[35:0];
     end
   end
 

@@ -2,14 +2,16 @@
 // (b + b_negative)^2 modulo 2^19. Each operand is a difference magnitude in one's complement
 // (a 9-bit value and a flag that adds one), so the caller needs no incrementer. The partial
 // products of both squares are reduced by rows of 3:2 compressors, and the caller resolves
-// the two vectors with one adder in the next stage.
+// the two vectors with one adder in the next stage. Each operand comes in two register
+// copies, and the partial products alternate between them so that each copy drives about
+// half of the loads.
 module dms_square_sum (
-  input  logic [8:0]  a,
-  input  logic        a_negative,
-  input  logic [8:0]  b,
-  input  logic        b_negative,
-  output logic [18:0] sum,
-  output logic [18:0] carry
+  input  logic [1:0][8:0] a,
+  input  logic [1:0]      a_negative,
+  input  logic [1:0][8:0] b,
+  input  logic [1:0]      b_negative,
+  output logic [18:0]     sum,
+  output logic [18:0]     carry
 );
 
   logic [18:0] rows [18];
@@ -26,19 +28,21 @@ module dms_square_sum (
   // (x + n)^2 = x^2 + n (2x + 1). Row i of x^2 holds x[i] at 2i and x[i] & x[j] at i + j + 1
   // for j > i. The term n x[i] goes to place i + 1 of row i, which is free there except in
   // row 1, so n x[1] goes to row 2 and n itself to row 1. No row is added for the flag.
-  function automatic void square_rows(input logic [8:0] x, input logic n, output logic [18:0] row [9]);
+  // Copy (i + j) mod 2 of x forms x[i] & x[j], the square term takes copy 0 and n x[i]
+  // copy (i + 1) mod 2 of both.
+  function automatic void square_rows(input logic [1:0][8:0] x, input logic [1:0] n, output logic [18:0] row [9]);
     for (int i = 0; i < 9; i++) begin
       row[i] = '0;
-      row[i][2*i] = x[i];
+      row[i][2*i] = x[0][i];
       for (int j = i + 1; j < 9; j++) begin
-        row[i][i + j + 1] = x[i] & x[j];
+        row[i][i + j + 1] = x[(i + j) % 2][i] & x[(i + j) % 2][j];
       end
     end
-    row[0][1] = n & x[0];
-    row[1][0] = n;
-    row[2][2] = n & x[1];
+    row[0][1] = n[1] & x[1][0];
+    row[1][0] = n[0];
+    row[2][2] = n[0] & x[0][1];
     for (int i = 2; i < 9; i++) begin
-      row[i][i + 1] = n & x[i];
+      row[i][i + 1] = n[(i + 1) % 2] & x[(i + 1) % 2][i];
     end
   endfunction
 

@@ -8,12 +8,13 @@ module dms_stat_pipe (
   output logic [31:0]  stat_out_side
 );
 
-  // Eight groups of data bits and one of sideband bits per stage
-  localparam int GROUPS = 9;
-  localparam int GROUP_WIDTH = 32;
+  // Sixteen groups of data bits and two of sideband bits per stage
+  localparam int DATA_GROUPS = 16;
+  localparam int GROUPS = DATA_GROUPS + 2;
+  localparam int GROUP_WIDTH = 16;
 
-  // Fabric reset, one register per group and stage so that none drives more than
-  // 32 loads. The copies are kept apart in synthesis, which would merge them.
+  // Fabric reset, one register per group and stage, so each drives 16 loads. The copies
+  // are kept apart in synthesis, which would merge them.
   logic [GROUPS-1:0] stage1_reset;
   logic [GROUPS-1:0] stage2_reset;
 
@@ -35,12 +36,16 @@ module dms_stat_pipe (
   logic [31:0]  stage2_side;
 
   always_ff @(posedge fab_clk) begin
-    for (int g = 0; g < GROUPS - 1; g++) begin
+    for (int g = 0; g < DATA_GROUPS; g++) begin
       stage1_data[g*GROUP_WIDTH +: GROUP_WIDTH] <= stage1_reset[g] ? '0 : stat_in_data[g*GROUP_WIDTH +: GROUP_WIDTH];
       stage2_data[g*GROUP_WIDTH +: GROUP_WIDTH] <= stage2_reset[g] ? '0 : stage1_data[g*GROUP_WIDTH +: GROUP_WIDTH];
     end
-    stage1_side <= stage1_reset[GROUPS-1] ? '0 : stat_in_side;
-    stage2_side <= stage2_reset[GROUPS-1] ? '0 : stage1_side;
+    for (int g = 0; g < 2; g++) begin
+      stage1_side[g*GROUP_WIDTH +: GROUP_WIDTH] <= stage1_reset[DATA_GROUPS + g] ? '0
+                                                 : stat_in_side[g*GROUP_WIDTH +: GROUP_WIDTH];
+      stage2_side[g*GROUP_WIDTH +: GROUP_WIDTH] <= stage2_reset[DATA_GROUPS + g] ? '0
+                                                 : stage1_side[g*GROUP_WIDTH +: GROUP_WIDTH];
+    end
   end
 
   assign stat_out_data = stage2_data;

@@ -7,7 +7,7 @@ module biebrza_dms_tb;
   localparam int PASSES = 1;
   localparam int BORDER = 4 + PASSES;
   localparam int SLACK = 56;
-  localparam int SCAN_CHAINS = 26;
+  localparam int SCAN_CHAINS = 27;
   localparam int MAX_WORDS = 16383;
   localparam int MAX_PIXELS = 16383;
   localparam int MAX_ECHOES = 255;
