@@ -34,3 +34,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DMS_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 800
+
+include $(DMS_ROOT)/flow/backend.mk

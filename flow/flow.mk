@@ -1,7 +1,7 @@
 # Implementation stages in OpenROAD-flow-scripts, included by the project Makefile
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/biebrza_dms/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/biebrza_dms/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
@@ -31,13 +31,21 @@ FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(addprefix $(FLOW_ROOT)/flow/,\
 GLOBAL_PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_ROOT)/,\
 	flow/scan_stitch.tcl flow/check_stage.tcl constraints/shift.sdc))
 PLACE_KEY := $(call flow_key,$(GLOBAL_PLACE_KEY),$(FLOW_ROOT)/flow/place_repair.tcl)
+CTS_KEY := $(call flow_key,$(PLACE_KEY),$(addprefix $(FLOW_ROOT)/flow/,backend.mk cts_pre.tcl cts_post.tcl))
+GLOBAL_ROUTE_KEY := $(call flow_key,$(CTS_KEY),$(FLOW_ROOT)/flow/backend.mk)
+ROUTE_KEY := $(call flow_key,$(GLOBAL_ROUTE_KEY),$(FLOW_ROOT)/flow/backend.mk)
+FINAL_KEY := $(call flow_key,$(ROUTE_KEY),$(FLOW_ROOT)/flow/final_pre.tcl)
 
-.PHONY: synth floorplan place-global place check-floorplan check-floorplan-negative
+.PHONY: synth floorplan place-global place cts global-route route final check-floorplan check-floorplan-negative
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place-global: $(FLOW_STAMPS)/place-global.$(GLOBAL_PLACE_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
+global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_KEY)
+route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+final: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
 	rm -f $(FLOW_STAMPS)/* $(FLOW_RESULTS)/clock_period.txt
@@ -69,12 +77,35 @@ $(FLOW_STAMPS)/place.$(PLACE_KEY): $(FLOW_STAMPS)/place-global.$(GLOBAL_PLACE_KE
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	touch $@
 
+$(FLOW_STAMPS)/cts.$(CTS_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_KEY): $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	rm -f $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	$(FLOW_ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# fill, the final database and report, and the GDS streamed with the platform's layer map
+$(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/final.*
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_ORFS) do-gds
+	touch $@
+
 # Floorplan and scan targets on the placed database, which CI also hands to signoff --early. Keep-outs
 # can only be judged once detailed placement has put every cell on its row.
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK_DB ?= $(PLACED_ODB)
 check-floorplan: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(PLACED_ODB)
+	  CHECK_DB=$(FLOORPLAN_CHECK_DB)
 
 # The check must reject a floorplan with a rotated macro and a port on the wrong edge.
 check-floorplan-negative:

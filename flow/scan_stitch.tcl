@@ -52,12 +52,35 @@ proc serpentine {flops descending band} {
   return $result
 }
 
-# Down the west half of a group and back up its east half, so both ends are near the north edge
+# Flops on one clock net stay together, so that neighbours in a chain share a branch of the tree
+# and shift hold needs few buffers. Groups follow their mean height, each walked as a serpentine.
+proc clock_groups {flops descending} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 2]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  set result {}
+  foreach entry [lsort -real -index 0 $order $keyed] {
+    lappend result {*}[serpentine [lindex $entry 1] $descending 2.0]
+  }
+  return $result
+}
+
+# Down the west half of a strip and back up its east half, so both ends are near the north edge
 proc u_order {flops} {
   set sorted [lsort -real -index 1 $flops]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1 2.0] \
-    [serpentine [lrange $sorted $half end] 0 2.0]]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] 1] \
+    [clock_groups [lrange $sorted $half end] 0]]
 }
 
 proc output_net {iterm name} {
@@ -138,7 +161,8 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict lappend domains $port [list $inst \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # pixel chains, as many as the RTL has scan_pix_in ports

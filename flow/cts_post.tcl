@@ -1,0 +1,182 @@
+# After the tree: SRAM clocks on the register tree, port budgets from the built tree, then repair
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+set ::clock_tree_built 1
+source $::env(DMS_FLOW_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Mean of the early and late rising arrival of pix_clk at a pin, in ps at the slow corner.
+proc clock_arrival_ps {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times pix_clk]} {
+    return ""
+  }
+  set corners [dict get $times pix_clk]
+  set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+  return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Nets of the free-running pix_clk tree: buffers only, below no clock gate or inverter, since the
+# SRAM takes the free, upright clock.
+proc free_tree_nets {} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm pix_clk] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && $next ne ""} {
+        lappend found $next
+        lappend nets $next
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tree net whose arrival, plus the delay through the SRAM's own buffer and wires, comes
+# nearest the target; a distant tap costs 0.3 ps a micron to favour short wires.
+proc choose_tap {target delay sram_iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_center $sram_iterm] pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  foreach net $::dms_tree_nets {
+    set driver [output_iterm $net]
+    set arrival [clock_arrival_ps [sta_pin $driver]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+set lead_ps 50.0
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set ::dms_tree_nets [free_tree_nets]
+
+# SRAMs whose clock pins the tree step left open
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+    lappend srams $inst
+  }
+}
+utl::info FLW 733 "[llength $srams] SRAM clocks to hang on [llength $::dms_tree_nets] nets of the pix_clk tree"
+
+# The target is the mean arrival at the window unit's own registers, less the lead.
+set index 0
+set hung {}
+foreach sram $srams {
+  set sram_name [$sram getName]
+  set window [regsub {\.g_sram\.u_sram\.u_macro$} $sram_name {}]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string first "$window." [$inst getName]] != 0 || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || $clock_iterm eq ""} {
+      continue
+    }
+    set arrival [clock_arrival_ps [sta_pin $clock_iterm]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 731 "no clocked registers found in $window"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set target [expr {$mean - $lead_ps}]
+
+  set sram_iterm [$sram findITerm clk]
+  set tap [choose_tap $target 40.0 $sram_iterm]
+  if {$tap eq ""} {
+    utl::error FLW 732 "no pix_clk tree net to hang $sram_name on"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+  $sram_net setSigType CLOCK
+  $buffer setLocation {*}[pin_center $sram_iterm]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $tap 0]
+  [$buffer findITerm Y] connect $sram_net
+  $sram_iterm connect $sram_net
+  lappend hung [list $sram $buffer $mean $target]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# A second choice of tap, with the delay through each SRAM's buffer and wires now measured
+foreach entry $hung {
+  lassign $entry sram buffer mean target
+  set tap_net [[$buffer findITerm A] getNet]
+  set delay [expr {[clock_arrival_ps [sta_pin [$sram findITerm clk]]] - [clock_arrival_ps [sta_pin [output_iterm $tap_net]]]}]
+  set tap [choose_tap $target $delay [$sram findITerm clk]]
+  if {[lindex $tap 0] ne $tap_net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 0]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# the lead that each SRAM clock got
+puts "SRAM clock lead over the window registers' mean arrival, pix_clk at the slow corner (ps):"
+foreach entry $hung {
+  lassign $entry sram buffer mean target
+  set tap_net [[$buffer findITerm A] getNet]
+  set arrival [clock_arrival_ps [sta_pin [$sram findITerm clk]]]
+  puts [format "  %-52s registers %6.1f  sram %6.1f  lead %5.1f  tap %s" \
+    [$sram getName] $mean $arrival [expr {$mean - $arrival}] [$tap_net getName]]
+}
+
+report_clock_skew
+report_wns
+report_tns
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
