@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/biebrza_dms.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test model-check cases-check bench mutants early ci ci-flow picture
+.PHONY: test model-check cases-check bench mutants coverage early signoff ci ci-flow picture
 
 # model facts that the estimator rules rest on, once good and once on a Bayer pattern
 model-check:
@@ -24,10 +24,13 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,coverage --out build/signoff/coverage
+
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-test: model-check cases-check mutants
+test: model-check cases-check mutants coverage
 
 # the function checks and the flow share no files, so CI runs them side by side
 ci-flow: place check-floorplan check-floorplan-negative early
@@ -37,6 +40,19 @@ ci:
 
 include flow/flow.mk
 include scripts/checks.mk
+
+# Every result from the RTL to the GDS, then the whole sign-off run and the project's own checks.
+# The clock tree limits are the specification's. RECORD=1 renews runs/signoff.csv.
+CLOCK_LATENCY_MAX_NS ?= 0.70
+CLOCK_SKEW_MAX_NS ?= 0.15
+signoff: final
+	mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(if $(RECORD),--record) \
+	  2>&1 | tee build/signoff/full.log; echo $${PIPESTATUS[0]} > build/signoff/full.status
+	$(MAKE) check-all CHECKS_STAGE=final CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) \
+	  CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) 2>&1 | tee build/signoff/checks.log; echo $${PIPESTATUS[0]} > build/signoff/checks.status
+	tail -n 1 build/signoff/full.log
+	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/checks.status)" = 0
 
 # placement picture for the README, drawn from the placed database
 picture: $(FLOW_STAMPS)/place.$(PLACE_KEY)

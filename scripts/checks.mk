@@ -14,12 +14,30 @@ CHECKS_SS_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT R
 	$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(CHECKS_KIT)/lib/NLDM/$(macro).lib)
 
-# The clock tree stage is not in the flow yet. The limits have no default and must be given.
-CHECKS_CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
-CHECKS_CTS_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
+# Database the design checks read: place, cts or final (the routed database). The clock tree
+# limits have no default and must be given.
+CHECKS_STAGE ?= final
+ifeq ($(CHECKS_STAGE),final)
+CHECKS_DB := $(FLOW_RESULTS)/6_final.odb
+CHECKS_SDC := $(FLOW_RESULTS)/6_final.sdc
+CHECKS_STAMP := $(FLOW_STAMPS)/final.$(FINAL_KEY)
+else ifeq ($(CHECKS_STAGE),cts)
+CHECKS_DB := $(FLOW_RESULTS)/4_cts.odb
+CHECKS_SDC := $(FLOW_RESULTS)/4_cts.sdc
+CHECKS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_KEY)
+else ifeq ($(CHECKS_STAGE),place)
+CHECKS_DB := $(PLACED_ODB)
+CHECKS_SDC := $(FLOW_RESULTS)/3_place.sdc
+CHECKS_STAMP := $(FLOW_STAMPS)/place.$(PLACE_KEY)
+else
+$(error CHECKS_STAGE is $(CHECKS_STAGE), and must be place, cts or final)
+endif
 
-.PHONY: check-reset-x check-reset-x-negative check-slvt check-slvt-negative check-fanout \
-	check-fanout-negative check-scan-shift check-scan-shift-negative check-clock-tree check-clock-tree-negative
+CHECKS_ALL := check-floorplan check-floorplan-negative check-reset-x check-reset-x-negative check-latency check-latency-negative check-slvt \
+	check-slvt-negative check-fanout check-fanout-negative check-scan-shift check-scan-shift-negative \
+	check-clock-tree check-clock-tree-negative
+
+.PHONY: check-all $(CHECKS_ALL)
 
 # four-state reset, on the RTL
 check-reset-x:
@@ -34,9 +52,22 @@ check-reset-x-negative:
 	grep -q '^FAIL rgb_tvalid is unknown' $(CHECKS_BUILD)/reset_x_bad.log
 	@echo "check_reset_x rejected the bad input as expected"
 
-# SLVT share, on the placed database
-check-slvt: $(FLOW_STAMPS)/place.$(PLACE_KEY)
-	CHECK_DB=$(PLACED_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_slvt.tcl
+# latency at widths other than 512, on the RTL
+check-latency:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency
+
+check-latency-negative:
+	mkdir -p $(CHECKS_BUILD)
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_bad --widths 64 \
+	  --patch $(CHECKS_CASES)/latency_output_delay.patch > $(CHECKS_BUILD)/latency_bad.log 2>&1; then \
+	  echo "check_latency passed the RTL with 64 extra slots ahead of the output"; exit 1; \
+	fi
+	grep -q '^FAIL width 64: latency [0-9]* cycles (row [0-9]*, column [0-9]*) > bound' $(CHECKS_BUILD)/latency_bad.log
+	@echo "check_latency rejected the bad input as expected"
+
+# SLVT share
+check-slvt: $(CHECKS_STAMP)
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_slvt.tcl
 
 check-slvt-negative:
 	mkdir -p $(CHECKS_BUILD)
@@ -47,9 +78,9 @@ check-slvt-negative:
 	grep -q '^FAIL SLVT share 33.3%' $(CHECKS_BUILD)/slvt_bad.log
 	@echo "check_slvt rejected the bad input as expected"
 
-# register fanout, on the placed database
-check-fanout: $(FLOW_STAMPS)/place.$(PLACE_KEY)
-	CHECK_DB=$(PLACED_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_fanout.tcl
+# register fanout
+check-fanout: $(CHECKS_STAMP)
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_fanout.tcl
 
 check-fanout-negative:
 	mkdir -p $(CHECKS_BUILD)
@@ -60,9 +91,9 @@ check-fanout-negative:
 	grep -q '^FAIL 1 register outputs over 32 leaf loads, worst 33 (u_over/QN)' $(CHECKS_BUILD)/fanout_bad.log
 	@echo "check_fanout rejected the bad input as expected"
 
-# scan shift through every chain, on the stitched and placed database
-check-scan-shift: $(FLOW_STAMPS)/place.$(PLACE_KEY)
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_shift.py $(PLACED_ODB) --out $(CHECKS_BUILD)/scan_shift
+# scan shift through every chain
+check-scan-shift: $(CHECKS_STAMP)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_shift.py $(CHECKS_DB) --out $(CHECKS_BUILD)/scan_shift
 
 check-scan-shift-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	mkdir -p $(CHECKS_BUILD)
@@ -73,13 +104,13 @@ check-scan-shift-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	grep -q '^FAIL chain scan_pix_in\[3\]: trace .*; simulation shows the pattern after' $(CHECKS_BUILD)/scan_shift_bad.log
 	@echo "check_scan_shift rejected the bad input as expected"
 
-# clock insertion delay and skew, on a database with a clock tree
-check-clock-tree:
-	CHECK_DB=$(CHECKS_CTS_DB) CHECK_SDC=$(CHECKS_CTS_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' \
+# clock insertion delay and skew, from the clock tree stage on
+check-clock-tree: $(CHECKS_STAMP)
+	CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' \
 	  CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
 	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_clock_tree.tcl
 
-# Until the flow builds a tree, the negative case is the placed database, which has none.
+# The negative case is the placed database, which has no clock tree.
 check-clock-tree-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	mkdir -p $(CHECKS_BUILD)
 	if CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc CHECK_LIBS='$(CHECKS_SS_LIBS)' \
@@ -89,3 +120,14 @@ check-clock-tree-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	fi
 	grep -q '^FAIL no clock tree for pix_clk and fab_clk' $(CHECKS_BUILD)/clock_tree_bad.log
 	@echo "check_clock_tree rejected the bad input as expected"
+
+# Every check and negative test, on past a failure, then one verdict for each
+check-all:
+	@verdicts=""; \
+	for target in $(CHECKS_ALL); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOORPLAN_CHECK_DB=$(CHECKS_DB) $$target; then \
+	    verdicts="$$verdicts $$target=PASS"; else verdicts="$$verdicts $$target=FAIL"; fi; \
+	done; \
+	printf '\n%-28s %s\n' target verdict; \
+	for entry in $$verdicts; do printf '%-28s %s\n' $${entry%=*} $${entry#*=}; done; \
+	case "$$verdicts" in *=FAIL*) exit 1;; esac
