@@ -87,9 +87,11 @@ $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_KEY): $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	$(FLOW_ORFS) do-5_1_grt
 	touch $@
 
+# Detailed routing is most of a run and has the machine to itself, so it takes 14 threads.
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) NUM_CORES=14 do-5_2_route
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # fill, the final database and report, and the GDS streamed with the platform's layer map
