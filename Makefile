@@ -30,7 +30,7 @@ coverage:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-test: model-check cases-check mutants coverage
+test: model-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative
 
 # the function checks and the flow share no files, so CI runs them side by side
 ci-flow: place check-floorplan check-floorplan-negative early

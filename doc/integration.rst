@@ -17,10 +17,10 @@ View            Made by
 ==============  ==========================================================
 netlist         synthesis (``make synth``), then the routed netlist
 SDC             ``constraints/func.sdc`` and ``constraints/shift.sdc``
-DEF, ODB        ``make place`` (placement); later stages follow the flow
-GDS, LEF        the flow's final stage (not reached yet, see the README)
-Liberty (SS,    written from the routed database, one corner a session
-FF)
+DEF, ODB        ``make place``, ``make cts``, ``make route``, ``make final``
+GDS             ``make final``, streamed with the platform's layer map
+LEF, Liberty    not written yet; to be written from the routed database,
+                one corner a session
 SPEF            extracted by ``signoff`` from the routed database
 ==============  ==========================================================
 
@@ -76,8 +76,9 @@ Scan
 ----
 
 Every flop is an SDFH scan flop after the floorplan stage, stitched by location
-into 26 pixel-domain chains of 675 or 676 flops and one fabric-domain chain of
-594 (the limit is 800). SDFH has only an inverting output, so every chain inverts: a tester
+into 27 pixel-domain chains of 706 to 708 flops and one fabric-domain chain of
+612 (the limit is 800). Within a chain the flops of one clock gate follow each
+other. SDFH has only an inverting output, so every chain inverts: a tester
 expects the shifted-out stream inverted once for each flop. scan_en also drives
 the test enable of every clock gate.
 

@@ -46,6 +46,11 @@ register output within 32 loads bring the design to 91,531 cells and 19,727
 flops, 612 of them on fab_clk, so the 27 pixel chains hold 707 or 708 flops
 each, 11.5% under the limit.
 
+The RTL is frozen at commit 0e705b9, which carries the register clones and
+the output resets that the first runs to the clock tree called for. After the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+and the runs record it.
+
 Pixel processing
 ----------------
 

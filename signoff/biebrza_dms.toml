@@ -79,3 +79,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# core outline, fixed at RTL freeze (the integration notes derive it)
+[[goal]]
+figure = "core_width_um"
+min = 291.5
+max = 291.7
+
+[[goal]]
+figure = "core_height_um"
+min = 194.3
+max = 194.5
