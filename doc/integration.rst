@@ -76,7 +76,7 @@ Scan
 ----
 
 Every flop is an SDFH scan flop after the floorplan stage, stitched by location
-into 27 pixel-domain chains of 706 to 708 flops and one fabric-domain chain of
+into 27 pixel-domain chains of 706 or 707 flops and one fabric-domain chain of
 612 (the limit is 800). Within a chain the flops of one clock gate follow each
 other. SDFH has only an inverting output, so every chain inverts: a tester
 expects the shifted-out stream inverted once for each flop. scan_en also drives

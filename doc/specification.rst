@@ -43,8 +43,8 @@ it gave 91,010 cells. A pass costs about 8,700 cells, so one pass comes
 nearest the plan. The plan's estimate was low in every unit; the runs record
 "First synthesis" gives the count by unit. The register clones that keep every
 register output within 32 loads bring the design to 91,531 cells and 19,727
-flops, 612 of them on fab_clk, so the 27 pixel chains hold 707 or 708 flops
-each, 11.5% under the limit.
+flops, 612 of them on fab_clk, so the 27 pixel chains hold 706 or 707 flops
+each, 11.6% under the limit.
 
 The RTL is frozen at commit 0e705b9, which carries the register clones and
 the output resets that the first runs to the clock tree called for. After the
