@@ -104,9 +104,11 @@ check-scan-shift-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	grep -q '^FAIL chain scan_pix_in\[3\]: trace .*; simulation shows the pattern after' $(CHECKS_BUILD)/scan_shift_bad.log
 	@echo "check_scan_shift rejected the bad input as expected"
 
-# clock insertion delay and skew, from the clock tree stage on
+# clock insertion delay and skew, from the clock tree stage on; CHECKS_SPEF (SS) replaces the
+# placement estimate once the layout is extracted
+CHECKS_SPEF ?=
 check-clock-tree: $(CHECKS_STAMP)
-	CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' \
+	CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' CHECK_SPEF='$(CHECKS_SPEF)' \
 	  CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
 	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_clock_tree.tcl
 
