@@ -66,3 +66,25 @@ macros over the core.
      - 92,334
      - 14,365
      - ``03_placement_one_pass.rst``
+   * - cts-r1
+     - e0a38b2 (stages of 0ea18ce by hand)
+     - clock tree trials, global route, first pass of detailed route
+     - +1.2 (after the tree)
+     - 0
+     - -131.5 (repair stopped)
+     - 0
+     - 26,284 after the first pass (stopped)
+     - 92,334 placed
+     - 14,365 placed
+     - ``04_clock_tree_trials.rst``
+   * - full-f1
+     - a65e8e4, routed on 92a68c0
+     - global route; detailed route unfinished in this session
+     - -8.0
+     - -16.3
+     - met with 15 ps margin (flow estimate)
+     - 0
+     - 27,778 after the first pass
+     - 113,543
+     - 16,996
+     - ``05_full_flow_first.rst``
