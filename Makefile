@@ -54,9 +54,9 @@ signoff: final
 	tail -n 1 build/signoff/full.log
 	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/checks.status)" = 0
 
-# placement picture for the README, drawn from the placed database
-picture: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+# layout picture for the README, drawn from the final routed database
+picture: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	mkdir -p build/picture
-	echo "read_db $(PLACED_ODB); write_def build/picture/place.def" > build/picture/write_def.tcl
+	echo "read_db $(FLOW_RESULTS)/6_final.odb; write_def build/picture/final.def" > build/picture/write_def.tcl
 	openroad -no_init -exit -threads 1 build/picture/write_def.tcl > build/picture/write_def.log
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=build/picture/place.def -rd image=doc/placement.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=build/picture/final.def -rd image=doc/layout.png

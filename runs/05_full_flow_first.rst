@@ -14,8 +14,9 @@ synthesis              6.5       91,531 cells
 floorplan              2         seven SRAMs, PDN
 placement              17        WNS -3.9 ps, TNS -10.9 ps after repair
 clock tree             13.5      setup met, 2,271 hold buffers
-global route           44        no overflow, 1,478 hold buffers, WNS -8.0 ps
-detailed route         see below
+global route           44        no overflow, 1,478 hold buffers, WNS -8 ps
+detailed route         120       no router violation after five passes
+fill, report, GDS      10        GDS streamed with the platform's layer map
 =====================  ========  ============================================
 
 Placement
@@ -98,9 +99,55 @@ meets only because its launch clock comes late: the leaf buffer
 ``clkbuf_leaf_86_u_scorer.clk_s2`` takes 139 ps where its neighbours take about
 35. Such leaves also widen the tree's spread.
 
+Detailed route, fill and GDS
+----------------------------
+
+The later passes brought the violations down to 2,624, 1,249, 28, 2 and 0;
+the stage took 2 hours on 14 threads with 42 GB at its peak. Fill, the final
+report and the GDS took 10 minutes more. The final report's own grid analysis
+(its default activity, fed from every M9 strap) read::
+
+    VDD  Worstcase IR drop: 2.40e-02 V
+    VSS  Worstcase IR drop: 2.61e-02 V
+
+which is 3.8% and 4.1% of 0.63 V against the 3% target.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run --only`` ran the layout and timing checks and, beside them, DRC
+and LVS, on the final database and GDS. lock, placement, grid, macros,
+parasitics, corners and lvs passed; antenna is N/A on this kit. Worst slack by
+group, from the reports of the slack check (ps)::
+
+    mode   corner  setup pix  setup fab  hold pix  hold fab
+    func   SS      +6.5       +119.6     +13.2     +38.0
+    func   TT      +180.6     +222.4     +9.5      +20.4
+    func   FF      +238.0     +281.1     -1.5      +7.9
+    shift  SS      +6654.6    +6793.7    +13.2     +38.0
+
+    fail hold/func/FF: -0.001489 ns, scan_pix_in[18] to
+         u_conv_d45.u_root_x.offset_1[5]/SI; 2 of 40844 endpoints miss
+    fail slew/func/SS: u_candidate_store.u_cand_d45.g_centre.g_copy[0].centre[0]/SI
+         0.3266 ns (at most 0.32)
+    fail port_buffers: 24 ports meet logic with no buffer or pad between:
+         scan_pix_out[0], ...
+
+The hold misses are two scan-input paths from a port, which the flow's repair
+met by its own estimate. The scan outputs come straight from the last flop of
+each chain, because the stitch reuses the tied net and the port had no
+buffer of its own.
+
+The project's checks on the final database (``make check-all``): reset,
+latency, SLVT, fanout and scan shift passed with their negative tests; the
+clock tree check failed its limits with the same figures as at global route
+(it reads the placement estimate); ``check_floorplan.tcl`` stopped with a Tcl
+error at its signal-wire layer check, so it gave no verdict.
+
 Not checked
 -----------
 
-Detailed routing ran on past the end of this session, so the routed timing,
-fill, GDS, IR drop, DRC, LVS, gate-level simulation, power and the whole
-``signoff`` run were not made on this RTL.
+The function checks, gate-level simulation, equivalence, the RTL match,
+structure, crossings, power, the sign-off IR drop and the goals were not run on
+this database, and the sign-off was not one whole run, so ``runs/signoff.csv``
+was not recorded.

@@ -79,12 +79,12 @@ macros over the core.
      - ``04_clock_tree_trials.rst``
    * - full-f1
      - a65e8e4, routed on 92a68c0
-     - global route; detailed route unfinished in this session
-     - -8.0
-     - -16.3
-     - met with 15 ps margin (flow estimate)
+     - GDS; sign-off layout, timing, DRC and LVS checks
+     - +6.5 (signoff, SS)
      - 0
-     - 27,778 after the first pass
+     - -1.5 (signoff, FF, 2 endpoints)
+     - 0
+     - 0 router violations
      - 113,543
      - 16,996
      - ``05_full_flow_first.rst``
