@@ -117,7 +117,10 @@ Sign-off on the final database
 
 ``signoff run --only`` ran the layout and timing checks and, beside them, DRC
 and LVS, on the final database and GDS. lock, placement, grid, macros,
-parasitics, corners and lvs passed; antenna is N/A on this kit. Worst slack by
+parasitics, corners and lvs passed; antenna is N/A on this kit. clocks, sdc,
+constrained, exceptions, routing and drc were still running 25 minutes in
+(drc had checked 39 of its 120 windows) when the session ended, so they have
+no verdict. Worst slack by
 group, from the reports of the slack check (ps)::
 
     mode   corner  setup pix  setup fab  hold pix  hold fab

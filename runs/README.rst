@@ -79,7 +79,7 @@ macros over the core.
      - ``04_clock_tree_trials.rst``
    * - full-f1
      - a65e8e4, routed on 92a68c0
-     - GDS; sign-off layout, timing, DRC and LVS checks
+     - GDS; part of the sign-off (layout, timing, LVS)
      - +6.5 (signoff, SS)
      - 0
      - -1.5 (signoff, FF, 2 endpoints)
