@@ -117,10 +117,12 @@ Sign-off on the final database
 
 ``signoff run --only`` ran the layout and timing checks and, beside them, DRC
 and LVS, on the final database and GDS. lock, placement, grid, macros,
-parasitics, corners and lvs passed; antenna is N/A on this kit. clocks, sdc,
-constrained, exceptions, routing and drc were still running 25 minutes in
-(drc had checked 39 of its 120 windows) when the session ended, so they have
-no verdict. Worst slack by
+parasitics, corners, sdc, constrained, exceptions and lvs passed; antenna is
+N/A on this kit. clocks failed on port skew: the pix_clk port registers sit up
+to 62.2 ps from the mean arrival at SS (limit 50, 102 of 410 over, worst
+u_output.rgb_tdata[24]), 55.0 ps at TT and 50.9 ps at FF. routing and drc were
+still running 30 minutes in (drc had checked 45 of its 120 windows) when the
+session ended, so they have no verdict. Worst slack by
 group, from the reports of the slack check (ps)::
 
     mode   corner  setup pix  setup fab  hold pix  hold fab
