@@ -1,7 +1,7 @@
-# Clock tree, routing and finishing settings for biebrza_dms, included by config.mk
+# Clock tree settings for biebrza_dms, included by config.mk; routing and finishing are in route.mk
 
 # clock tree: own buffers, LVT like the flops, SRAM clocks rehung after the tree
-# The builder puts the 84 clock gates on a tree of their own. In its stock clusters (4 gates, 168 um)
+# The builder puts the 90 clock gates on a tree of their own. In its stock clusters (4 gates, 168 um)
 # register arrivals spread over 159 ps at SS; clusters of 6 within 40 um brought that to 128 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -macro_clustering_size 6 -macro_clustering_max_diameter 40 \
@@ -15,5 +15,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # report what is judged.
 export SKIP_REPORT_METRICS = 1
 
-# final report
-export PRE_FINAL_REPORT_TCL = $(DMS_ROOT)/flow/final_pre.tcl
+include $(DMS_ROOT)/flow/route.mk

@@ -8,9 +8,12 @@ export PLATFORM = asap7
 
 include $(DMS_ROOT)/flow/synthesis.mk
 
-# timing repair
-export HOLD_SLACK_MARGIN = 15
+# timing repair. Run full-f1 met hold in the flow with a 15 ps margin and missed it at sign-off by
+# 1.5 ps on two scan-input paths at FF, and one scan input pin reached 0.327 ns of slew against 0.32:
+# the margins below leave room for the difference between the flow's parasitics and extraction.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 10
 
 # floorplan: flat synthesis with one cleanup pass holds about 12,750 um2 of cells with scan and taps.
 # The clock tree and timing and hold repair add about 12%, so 14,300 um2 of cells and 16,071 um2 of

@@ -32,8 +32,8 @@ GLOBAL_PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_ROOT)/,\
 	flow/scan_stitch.tcl flow/check_stage.tcl constraints/shift.sdc))
 PLACE_KEY := $(call flow_key,$(GLOBAL_PLACE_KEY),$(FLOW_ROOT)/flow/place_repair.tcl)
 CTS_KEY := $(call flow_key,$(PLACE_KEY),$(addprefix $(FLOW_ROOT)/flow/,backend.mk cts_pre.tcl cts_post.tcl))
-GLOBAL_ROUTE_KEY := $(call flow_key,$(CTS_KEY),$(FLOW_ROOT)/flow/backend.mk)
-ROUTE_KEY := $(call flow_key,$(GLOBAL_ROUTE_KEY),$(FLOW_ROOT)/flow/backend.mk)
+GLOBAL_ROUTE_KEY := $(call flow_key,$(CTS_KEY),$(addprefix $(FLOW_ROOT)/flow/,route.mk grt_pre.tcl))
+ROUTE_KEY := $(call flow_key,$(GLOBAL_ROUTE_KEY),$(FLOW_ROOT)/flow/route.mk)
 FINAL_KEY := $(call flow_key,$(ROUTE_KEY),$(FLOW_ROOT)/flow/final_pre.tcl)
 
 .PHONY: synth floorplan place-global place cts global-route route final check-floorplan check-floorplan-negative

@@ -118,11 +118,37 @@ proc drive_scan_output {bterm net} {
     set tied [$load getNet]
   }
   $load disconnect
-  $load connect $net
+  if {$load eq $bterm} {
+    # The tie cell drove the port itself: a port buffer now stands between the last flop and the
+    # port, so that the chain's own net ends inside the block.
+    set block [ord::get_db_block]
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block [port_buffer_master] "${name}_port_buffer"]
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+  } else {
+    $load connect $net
+  }
   if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $tied
   }
+}
+
+# The cell that the flow's port buffering put on the RGB outputs, so that the scan outputs match it
+proc port_buffer_master {} {
+  set net [[[ord::get_db_block] findBTerm {rgb_tdata[0]}] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getMTerm] getMaster] getName]]} {
+      return [[$iterm getMTerm] getMaster]
+    }
+  }
+  utl::error FLW 727 "rgb_tdata\[0\] has no port buffer to copy"
 }
 
 proc stitch {flops in_name out_name} {

@@ -496,26 +496,11 @@ result [expr {$off_enable == 0}] "scan: $off_enable scan flops or clock gates wi
 result [expr {$chains > 0}] [format "scan: %d pixel chains, longest %d flops (%.0f%% spare)" \
   $chains $longest [expr {100.0 * ($chain_limit - $longest) / $chain_limit}]]
 
-# routing layers: settings, signal wires and supply stripes
+# routing layers: settings and supply stripes
 result [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "settings: signals routed on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), expected M2 to M7"
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {![$shape isVia] && [lsearch $signal_layers $layer] < 0 && $layer ne "M1"} {
-      incr high_wires
-    }
-  }
-}
-result [expr {$high_wires == 0}] "routing: $high_wires signal wire shapes outside M1 to M7"
+# The routed wires' layers are not traced here: the sign-off command's routing check holds signal
+# wires to its top layer (M7) on the routed database.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
