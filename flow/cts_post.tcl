@@ -195,10 +195,14 @@ proc port_register_clock_pins {} {
     }
   }
   set found [dict create]
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                      [all_fanin -to $outputs -startpoints_only -flat]] {
-    set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
-    if {$inst ne "NULL" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       dict set found [$inst getName] [$inst findITerm CLK]
     }
   }
@@ -249,6 +253,9 @@ proc mean_arrival_ps {iterms} {
 }
 
 set port_pins [port_register_clock_pins]
+if {[llength $port_pins] > 2000} {
+  utl::error FLW 737 "[llength $port_pins] port registers found; a port's fan-out has reached the core"
+}
 set strays [dict create]
 set worst 0.0
 foreach iterm $port_pins {

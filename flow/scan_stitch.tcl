@@ -125,8 +125,9 @@ proc drive_scan_output {bterm net} {
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set buffer [odb::dbInst_create $block [port_buffer_master] "${name}_port_buffer"]
     set port_net [odb::dbNet_create $block "${name}_port"]
-    set box [$bterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    # beside the last flop, which stands on a row; a port in a macro's shadow has no row near it
+    set flop_box [[[output_iterm_of $net] getInst] getBBox]
+    $buffer setLocation [$flop_box xMin] [$flop_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
@@ -149,6 +150,15 @@ proc port_buffer_master {} {
     }
   }
   utl::error FLW 727 "rgb_tdata\[0\] has no port buffer to copy"
+}
+
+proc output_iterm_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 728 "net [$net getName] has no driver"
 }
 
 proc stitch {flops in_name out_name} {
