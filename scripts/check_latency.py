@@ -2,15 +2,18 @@
 """Latency of biebrza_dms at stripe widths other than 512, held to (4 + P) line periods plus 56 cycles."""
 
 import argparse
-import json
 import re
-import shutil
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from functools import partial
 from pathlib import Path
 
-from check_reset_x import ELABORATE, ICG_MODEL, ROOT, SRAM_MODELS, run
+import check_common
+from check_common import ROOT, run
+
+CHECK = "check_latency"
+fail = partial(check_common.fail, CHECK)
 
 SLACK_CYCLES = 56
 TOP = "rtl/biebrza_dms.sv"
@@ -124,12 +127,6 @@ endmodule
 """
 
 
-def fail(message):
-    print(f"FAIL {message}")
-    print("check_latency: FAIL")
-    sys.exit(1)
-
-
 def parameter_default(text, name):
     match = re.search(rf"parameter\s+int\s+{name}\s*=\s*(\d+)", text)
     if not match:
@@ -227,35 +224,8 @@ def main():
     if args.gap < 0:
         parser.error("the gap cannot be negative")
 
-    for tool in ("yosys", "iverilog", "vvp", "patch"):
-        if shutil.which(tool) is None:
-            fail(f"tool {tool} not found")
-    if not SRAM_MODELS:
-        fail("no SRAM models in tb/models")
-    for model in [ICG_MODEL, *SRAM_MODELS]:
-        if not model.is_file():
-            fail(f"model {model} missing")
-
-    # RTL copy
-    design = json.loads((ROOT / "design.json").read_text())
-    args.out.mkdir(parents=True, exist_ok=True)
-    source = args.out / "src"
-    shutil.rmtree(source, ignore_errors=True)
-    for name in design["files"]:
-        if not (ROOT / name).is_file():
-            fail(f"RTL file {name} missing")
-        (source / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / name, source / name)
-
-    # bad input: the patched copy
-    if args.patch:
-        if not args.patch.is_file():
-            fail(f"patch {args.patch} missing")
-        code = run(["patch", "-p1", "--forward", "--batch", "-d", str(source), "-i", str(args.patch.resolve())],
-                   args.out / "patch.log", 60)
-        if code != 0:
-            fail(f"patch {args.patch} does not apply (see {args.out / 'patch.log'})")
-        print(f"RTL patched with {args.patch}")
+    check_common.check_tools(CHECK)
+    source, files = check_common.copy_rtl(CHECK, args.out, args.patch)
 
     top = (source / TOP).read_text()
     passes = parameter_default(top, "CLEANUP_PASSES")
@@ -275,21 +245,12 @@ def main():
                     f"+cycle_limit={cycle_limit}"]
         runs[width] = (plusargs, args.out / f"width_{width}.log", configs, len(entries))
 
-    # elaboration as for the reset check, and one compile for every width
+    # elaboration, and one compile for every width
     started = time.time()
-    script = args.out / "elaborate.ys"
-    script.write_text(ELABORATE.format(
-        icg=ICG_MODEL, srams=" ".join(str(model) for model in SRAM_MODELS),
-        files=" ".join(str(source / name) for name in design["files"]), out=args.out / "rtl_elaborated.v"))
-    if run(["yosys", "-q", "-l", str(args.out / "elaborate.log"), str(script)], args.out / "elaborate.out", 600) != 0:
-        fail(f"Yosys elaboration failed (see {args.out / 'elaborate.log'})")
+    check_common.elaborate(CHECK, source, files, args.out)
     words = max(entry_count for *_, entry_count in runs.values())
-    (args.out / "latency_tb.v").write_text(TESTBENCH.replace("@CHAINS@", str(chains)).replace("@WORDS@", str(words)))
-    simulation = args.out / "latency.vvp"
-    command = ["iverilog", "-g2012", "-o", str(simulation), "-s", "latency_tb", str(args.out / "latency_tb.v"),
-               str(args.out / "rtl_elaborated.v"), str(ICG_MODEL), *map(str, SRAM_MODELS)]
-    if run(command, args.out / "iverilog.log", 900) != 0:
-        fail(f"Icarus compile failed (see {args.out / 'iverilog.log'})")
+    bench = TESTBENCH.replace("@CHAINS@", str(chains)).replace("@WORDS@", str(words))
+    simulation = check_common.compile_testbench(CHECK, args.out, "latency", bench)
 
     # one frame for each width
     def simulate(width):

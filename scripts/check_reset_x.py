@@ -2,18 +2,17 @@
 """Four-state reset check of biebrza_dms: no control output is X or Z after both resets from an all-X start."""
 
 import argparse
-import json
-import os
 import re
-import shutil
-import subprocess
 import sys
 import time
+from functools import partial
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-ICG_MODEL = ROOT / "tests/cells/ICGx1_ASAP7_75t_R.v"
-SRAM_MODELS = sorted((ROOT / "tb/models").glob("*.sv"))
+import check_common
+from check_common import ROOT, run
+
+CHECK = "check_reset_x"
+fail = partial(check_common.fail, CHECK)
 
 # control outputs and the clock they are sampled on
 MONITORED = [
@@ -176,35 +175,6 @@ module reset_x_tb;
 endmodule
 """
 
-ELABORATE = """\
-read_verilog -lib {icg}
-read_verilog -lib -sv {srams}
-read_slang --top biebrza_dms {files}
-hierarchy -top biebrza_dms
-proc
-pmuxtree
-memory_collect
-memory_map
-opt_clean
-write_verilog -noattr {out}
-"""
-
-
-def run(command, log, timeout):
-    """Run a tool with its output in a log; return its exit code, or None on a time-out."""
-    with open(log, "w") as handle:
-        try:
-            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
-                                  env={**os.environ, "TMPDIR": "/tmp"}).returncode
-        except subprocess.TimeoutExpired:
-            return None
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    print("check_reset_x: FAIL")
-    sys.exit(1)
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -214,44 +184,11 @@ def main():
     parser.add_argument("--reset-cycles", type=int, nargs="+", default=[1, 16])
     args = parser.parse_args()
 
-    for tool in ("yosys", "iverilog", "vvp", "patch"):
-        if shutil.which(tool) is None:
-            fail(f"tool {tool} not found")
-    for model in [ICG_MODEL, *SRAM_MODELS]:
-        if not model.is_file():
-            fail(f"model {model} missing")
-    if len(SRAM_MODELS) == 0:
-        fail("no SRAM models in tb/models")
+    check_common.check_tools(CHECK)
+    source, files = check_common.copy_rtl(CHECK, args.out, args.patch)
 
-    design = json.loads((ROOT / "design.json").read_text())
-    args.out.mkdir(parents=True, exist_ok=True)
-    source = args.out / "src"
-    shutil.rmtree(source, ignore_errors=True)
-    for name in design["files"]:
-        if not (ROOT / name).is_file():
-            fail(f"RTL file {name} missing")
-        (source / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / name, source / name)
-
-    # bad input: the patched copy
-    if args.patch:
-        if not args.patch.is_file():
-            fail(f"patch {args.patch} missing")
-        code = run(["patch", "-p1", "--forward", "--batch", "-d", str(source), "-i", str(args.patch.resolve())],
-                   args.out / "patch.log", 60)
-        if code != 0:
-            fail(f"patch {args.patch} does not apply (see {args.out / 'patch.log'})")
-        print(f"RTL patched with {args.patch}")
-
-    # Icarus does not read the RTL's SystemVerilog, so Yosys elaborates it to plain Verilog.
-    # Muxes stay ?: operators and memories become registers, which keeps X pessimistic.
     started = time.time()
-    script = args.out / "elaborate.ys"
-    script.write_text(ELABORATE.format(
-        icg=ICG_MODEL, srams=" ".join(str(model) for model in SRAM_MODELS),
-        files=" ".join(str(source / name) for name in design["files"]), out=args.out / "rtl_elaborated.v"))
-    if run(["yosys", "-q", "-l", str(args.out / "elaborate.log"), str(script)], args.out / "elaborate.out", 600) != 0:
-        fail(f"Yosys elaboration failed (see {args.out / 'elaborate.log'})")
+    check_common.elaborate(CHECK, source, files, args.out)
 
     netlist = (args.out / "rtl_elaborated.v").read_text()
     match = re.search(r"output\s+\[(\d+):0\]\s+scan_pix_out\s*;", netlist)
@@ -269,12 +206,7 @@ def main():
              .replace("@SIGNALS@", str(len(MONITORED)))
              .replace("@PIX_SAMPLES@", "\n".join(samples["pix"]))
              .replace("@FAB_SAMPLES@", "\n".join(samples["fab"])))
-    (args.out / "reset_x_tb.v").write_text(bench)
-    simulation = args.out / "reset_x.vvp"
-    command = ["iverilog", "-g2012", "-o", str(simulation), "-s", "reset_x_tb", str(args.out / "reset_x_tb.v"),
-               str(args.out / "rtl_elaborated.v"), str(ICG_MODEL), *map(str, SRAM_MODELS)]
-    if run(command, args.out / "iverilog.log", 900) != 0:
-        fail(f"Icarus compile failed (see {args.out / 'iverilog.log'})")
+    simulation = check_common.compile_testbench(CHECK, args.out, "reset_x", bench)
 
     # one run for each reset length
     failures = []
