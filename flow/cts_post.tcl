@@ -1,5 +1,4 @@
-# After the tree: SRAM clocks on the register tree, port registers near the mean arrival, port
-# budgets from the built tree, then repair
+# After the tree: SRAM clocks on the register tree, port budgets from the built tree, then repair
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
@@ -169,17 +168,10 @@ foreach entry $hung {
 }
 
 # Port registers. Sign-off holds the registers on port paths within 5% of the period (50 ps) of
-# the clock's mean arrival, at every corner. Those of pix_clk that stray more than 25 ps from it
-# here, at the slow corner, leave their leaf for a new clock cell tapped from the free tree where it
-# brings them to the mean: a buffer where the leaf hangs on the free tree, or a copy of the clock
-# gate, with the same enables, where it hangs below one. The run full-f1 had them up to 62 ps out.
-set port_window_ps 25.0
-set mean_ps [mean_clock_arrival pix_clk slow]
-
-# Clock pins of the flops that a pixel-domain port reaches, or that reach one. scan_pix_in is left
-# out: it meets only scan inputs, which the functional mode holds off.
+# the clock's mean arrival at every corner; their spread here, at the slow corner, is reported.
+# Moving the stray ones onto new taps of the free tree was tried in run full-f2 and made the spread
+# and hold worse (runs/ says how), so the tree is left as built.
 proc port_register_clock_pins {} {
-  set block [ord::get_db_block]
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -209,141 +201,26 @@ proc port_register_clock_pins {} {
   return [dict values $found]
 }
 
-# The clock gate that a leaf net hangs below, "free" for the free tree, or "" through an inverter
-proc gate_above {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return free
-    }
-    set driver [output_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-proc centroid {iterms} {
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $iterms {
-    lassign [pin_center $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set n [llength $iterms]
-  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
-}
-
-proc mean_arrival_ps {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [clock_arrival_ps [sta_pin $iterm]]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
+set mean_ps [mean_clock_arrival pix_clk slow]
 set port_pins [port_register_clock_pins]
-if {[llength $port_pins] > 2000} {
-  utl::error FLW 737 "[llength $port_pins] port registers found; a port's fan-out has reached the core"
-}
-set strays [dict create]
 set worst 0.0
+set worst_name ""
+set over 0
 foreach iterm $port_pins {
   set arrival [clock_arrival_ps [sta_pin $iterm]]
   if {$arrival eq ""} {
     continue
   }
-  set worst [expr {max($worst, abs($arrival - $mean_ps))}]
-  if {abs($arrival - $mean_ps) > $port_window_ps} {
-    dict lappend strays [[$iterm getNet] getName] $iterm
+  if {abs($arrival - $mean_ps) > 50.0} {
+    incr over
   }
-}
-utl::info FLW 734 [format "%d pix_clk port registers, mean arrival %.1f ps, worst %.1f ps from it, %d leaves to rebalance" \
-  [llength $port_pins] $mean_ps $worst [dict size $strays]]
-
-set index 0
-set moved {}
-dict for {net_name sinks} $strays {
-  set gate [gate_above [$block findNet $net_name]]
-  if {$gate eq ""} {
-    utl::warn FLW 735 "[llength $sinks] port registers on $net_name hang below an inverter and stay"
-    continue
-  }
-  set clock_net [odb::dbNet_create $block "port_clock_$index"]
-  $clock_net setSigType CLOCK
-  if {$gate eq "free"} {
-    set cell [odb::dbInst_create $block $buffer_master "port_clock_buffer_$index"]
-    set input [$cell findITerm A]
-    [$cell findITerm Y] connect $clock_net
-    set delay 30.0
-  } else {
-    set cell [odb::dbInst_create $block [$gate getMaster] "port_clock_gate_$index"]
-    foreach iterm [$gate getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
-        [$cell findITerm $pin] connect [$iterm getNet]
-      }
-    }
-    set input [$cell findITerm CLK]
-    [$cell findITerm GCLK] connect $clock_net
-    set delay 45.0
-  }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $clock_net
-  }
-  set point [centroid $sinks]
-  $cell setLocation {*}$point
-  $cell setPlacementStatus PLACED
-  set tap [choose_tap $mean_ps $delay $point]
-  $input connect [lindex $tap 0]
-  lappend moved [list $cell $input $sinks]
-  incr index
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# A second choice of tap, with each new cell's delay now measured
-foreach entry $moved {
-  lassign $entry cell input sinks
-  set tap_net [$input getNet]
-  set delay [expr {[mean_arrival_ps $sinks] - [clock_arrival_ps [sta_pin [output_iterm $tap_net]]]}]
-  set tap [choose_tap $mean_ps $delay [centroid $sinks]]
-  if {[lindex $tap 0] ne $tap_net} {
-    $input disconnect
-    $input connect [lindex $tap 0]
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-set mean_ps [mean_clock_arrival pix_clk slow]
-set worst 0.0
-set worst_name ""
-foreach iterm $port_pins {
-  set arrival [clock_arrival_ps [sta_pin $iterm]]
-  if {$arrival ne "" && abs($arrival - $mean_ps) > $worst} {
+  if {abs($arrival - $mean_ps) > $worst} {
     set worst [expr {abs($arrival - $mean_ps)}]
     set worst_name [[$iterm getInst] getName]
   }
 }
-# The port budgets count from the mean arrival, which the moves shift a little.
-source $::env(DMS_FLOW_SDC)
-estimate_parasitics -placement
-utl::info FLW 736 [format "After %d moves: mean arrival %.1f ps, worst port register %.1f ps from it (%s)" \
-  [llength $moved] $mean_ps $worst $worst_name]
+utl::info FLW 734 [format "%d pix_clk port registers, mean arrival %.1f ps, %d over 50 ps from it, worst %.1f ps (%s)" \
+  [llength $port_pins] $mean_ps $over $worst $worst_name]
 
 report_clock_skew
 report_wns
