@@ -6,14 +6,14 @@ import os
 import random
 import re
 import shutil
-import subprocess
 import sys
 import time
+from functools import partial
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-ICG_MODEL = ROOT / "tests/cells/ICGx1_ASAP7_75t_R.v"
-SRAM_MODELS = sorted((ROOT / "tb/models").glob("*.sv"))
+import check_common
+from check_common import ICG_MODEL, ROOT, SRAM_MODELS, run
+
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVORS = ("LVT", "RVT", "SLVT")
 PERIOD_NS = 10
@@ -25,20 +25,7 @@ INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF")
 
 
-def fail(message):
-    print(f"FAIL {message}")
-    print("check_scan_shift: FAIL")
-    sys.exit(1)
-
-
-def run(command, log, timeout):
-    """Run a tool with its output in a log; return its exit code, or None on a time-out."""
-    with open(log, "w") as handle:
-        try:
-            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
-                                  env={**os.environ, "TMPDIR": "/tmp"}).returncode
-        except subprocess.TimeoutExpired:
-            return None
+fail = partial(check_common.fail, "check_scan_shift")
 
 
 class Netlist:
