@@ -1,0 +1,93 @@
+Second full run, with the fixes from the first
+==============================================
+
+Run ``full-f2`` took the frozen RTL from synthesis to GDS with the fixes that
+run ``full-f1`` called for: a port buffer on each scan output, a 10% slew
+margin, more of M2 and M3 held back in global routing, and a tree hook that
+measures the port registers' spread. Its flow files are those of commit
+8891e80. Two trials of the clock tree stage on the way were stopped, and are
+described below because they decided the settings.
+
+=====================  ========  ============================================
+Stage                  Minutes   Result
+=====================  ========  ============================================
+synthesis              6         91,531 cells, as in ``full-f1``
+floorplan              2         seven SRAMs, PDN
+placement              17        WNS -2.5 ps, TNS -6.8 ps after repair
+clock tree             12        setup met, 2,324 hold buffers, hold -50.5 ps
+global route           46.5      no overflow, 294 setup and 1,160 hold buffers
+=====================  ========  ============================================
+
+Placement
+---------
+
+The first global placement stopped in legalisation (``DPL-0036`` on
+``scan_pix_out_26__port_buffer``). The stitch script had put the new port
+buffer at its port, which lies in the shadow of the cleanup store, with no row
+within the legaliser's reach. It now goes beside the chain's last flop. With
+that, the chains came out as before (706 or 707 pixel flops, 612 fabric flops)
+and setup repair after detailed placement went from WNS -140.5 ps
+(TNS -4,218 ps) to -2.5 ps (TNS -6.8 ps). The slew margin added 63 buffers on
+32 nets in the placement's design repair.
+
+Clock tree trials
+-----------------
+
+The first tree ran with a hold margin of 20 ps, meant to cover the 1.5 ps by
+which ``full-f1`` missed hold at sign-off. Repair then found 18,482 hold
+endpoints, twice as many as with 15 ps, because most neighbours on a scan chain
+have 15 to 20 ps of hold slack. After ten minutes it had put in more than
+6,000 buffers without moving the worst endpoint, and we stopped it. The margin
+is 15 ps again from the tree on (``flow/backend.mk``).
+
+The second tree also moved the port registers that strayed more than 25 ps
+from the mean arrival onto new cells tapped from the free tree: a buffer for a
+leaf on the free tree, a copy of the clock gate otherwise. The hook's own
+figure improved, but the database after repair got worse::
+
+    [INFO FLW-0734] 384 pix_clk port registers, mean arrival 562.2 ps, worst 80.8 ps from it, 74 leaves to rebalance
+    [INFO FLW-0736] After 74 moves: mean arrival 562.8 ps, worst port register 63.5 ps from it
+    [INFO RSZ-0046] Found 9414 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8867 hold buffers.
+    worst slack min -75.07
+
+Read back from ``4_cts.odb`` at the slow corner, the RGB output registers sat
+111 ps after the mean of 602 ps, and 76 port registers were more than 40 ps
+from it. The reference register that the SDC's ``at_mean_arrival`` picked was
+one of the moved ones (``u_pixel_control.g_unit[13].g_advance.advance_copy``
+on ``port_clock_buffer_49``), 110 ps before the late gated branches at FF, so
+scan-input paths into them missed hold by 75.8 ps. Why the mean and the moved
+leaves drifted by 40 ps between the hook's last figure and the written
+database was not found. We removed the moves; the hook now reports the spread
+only.
+
+The tree as built, with the SRAM clocks rehung as before::
+
+    u_candidate_store.u_cand_d135 ...  registers  550.9  sram  492.1  lead  58.8
+    u_selector.u_counts ...            registers  585.2  sram  521.6  lead  63.6
+    [INFO FLW-0734] 384 pix_clk port registers, mean arrival 562.2 ps, 113 over 50 ps from it, worst 80.8 ps
+    wns max -122.09   (before repair)
+    [INFO RSZ-0046] Found 9136 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2324 hold buffers.
+    worst slack min -50.47
+
+The SRAM leads came out at 47.6 to 64.8 ps.
+
+Global route
+------------
+
+With M2 at 0.5 and M3 at 0.35 (the platform's 0.25 above), no layer overflowed
+and M2 carried 39.7% of its resources::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2        706835   280635     39.70%          0
+    M3       1255371   425509     33.90%          0
+    M4       1147591   250936     21.87%          0
+    M5       1303053   171092     13.13%          0
+    Total    6559594  1213481     18.50%          0
+    [INFO GRT-0018] Total wirelength: 879445 um
+
+Repair with global-route parasitics took setup from WNS -40.3 ps (262
+endpoints) to +0.02 ps with 294 buffers and 172 resized cells (142 of them a
+Vt swap), and met hold with the 15 ps margin after 1,160 buffers, against
+1,478 in ``full-f1``. The repair took 29 of the stage's 46.5 minutes.
