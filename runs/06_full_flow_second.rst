@@ -16,6 +16,8 @@ floorplan              2         seven SRAMs, PDN
 placement              17        WNS -2.5 ps, TNS -6.8 ps after repair
 clock tree             12        setup met, 2,324 hold buffers, hold -50.5 ps
 global route           46.5      no overflow, 294 setup and 1,160 hold buffers
+detailed route         92        no router violation after six passes
+fill, report, GDS      11        GDS streamed with the platform's layer map
 =====================  ========  ============================================
 
 Placement
@@ -91,3 +93,69 @@ Repair with global-route parasitics took setup from WNS -40.3 ps (262
 endpoints) to +0.02 ps with 294 buffers and 172 resized cells (142 of them a
 Vt swap), and met hold with the 15 ps margin after 1,160 buffers, against
 1,478 in ``full-f1``. The repair took 29 of the stage's 46.5 minutes.
+
+Detailed route
+--------------
+
+On 14 threads the router took 92 minutes (120 in ``full-f1``) and peaked at
+42 GB. The first pass left 23,753 violations against 27,778 before::
+
+    [INFO DRT-0199]   Number of violations = 23753.
+    [INFO DRT-0199]   Number of violations = 2127.
+    [INFO DRT-0199]   Number of violations = 1006.
+    [INFO DRT-0199]   Number of violations = 19.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final database holds 113,385 cells besides 5,667 taps (16,993 um2 of
+cells beside 16,072 um2 of SRAM, 58.3% of the core), of which 2,661 clock
+buffers, 1,341 clock inverters, 90 clock gates and 19,696 flops. The flow's own
+IR-drop estimate in the final report read 3.45% on VDD and 4.74% on VSS.
+
+Sign-off
+--------
+
+One whole ``make signoff RECORD=1 SIGNOFF_JOBS=8`` ran on the final database:
+the stages were current, so it went straight to ``signoff run``, which took 47
+minutes, and then to the project's own checks. Its verdict::
+
+    SIGNOFF FAIL biebrza_dms (not signed off): 23 passed; failed: ir, drc, slack,
+    electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold are met in both modes at every corner (worst pix_clk setup
++19.3 ps at SS, hold +3.3 ps at FF), and the scan-output buffers, the slew
+margin and the fixed stitch removed every electrical miss of ``full-f1``. The
+checks slack and electrical failed only because five rows of
+``signoff/pending`` still named those misses::
+
+    fail pending/hold/func/FF: nothing fails under the pending row biebrza_dms:slack:hold/func/FF: remove the row
+    fail pending/port_buffers: nothing fails under the pending row biebrza_dms:electrical:port_buffers: remove the row
+
+We removed the five rows and ran ``signoff run --only slack,electrical`` on the
+same database into its own folder: RECHECK_RESULT.
+
+The real misses are three. The static IR drop on VSS is 3.84% (24.2 mV)
+against 3%, at ``clkbuf_3_4_0_pix_clk_regs`` near the centre of the core, while
+VDD drops 1.99%. DRC finds 3,946 V6 cuts closer than 45 nm on the edges of the
+M9 straps, where the grid's M2 to M9 via stacks stand; ``full-f1`` had no drc
+verdict, so this is the first sight of it. The port registers of pix_clk sit
+up to 77.6 ps from the mean arrival at SS (66.3 at TT, 59.7 at FF; limit 50),
+worse than the 62.2 ps of ``full-f1``, with ``u_output.occupancy[3]`` worst.
+
+The worst paths, the congestion table and both IR-drop summaries are in
+``06_full_flow_second_reports.txt``, written by ``scripts/report_excerpts.py``.
+The run wrote 17 figures to ``runs/signoff.csv``.
+
+=========================  ====================  ====================
+Figure                     ``full-f1``           ``full-f2``
+=========================  ====================  ====================
+setup, pix_clk at SS       +6.5 ps               +19.3 ps
+hold, pix_clk at FF        -1.5 ps               +3.3 ps
+electrical misses          25                    0
+port skew at SS            62.2 ps               77.6 ps
+IR drop VDD / VSS          not run               1.99% / 3.84%
+DRC                        no verdict            3,946 (V6.S.1-2-3)
+detailed route             120 min               92 min
+cells (without taps)       113,543               113,385
+=========================  ====================  ====================

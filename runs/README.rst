@@ -88,3 +88,36 @@ macros over the core.
      - 113,543
      - 16,996
      - ``05_full_flow_first.rst``
+   * - cts-f2a
+     - 563f9f5
+     - clock tree, hold margin 20 ps (stopped in hold repair)
+     - not judged
+     -
+     - -110.2 (repair stopped, 18,482 endpoints)
+     -
+     - not run
+     - over 6,000 hold buffers
+     -
+     - ``06_full_flow_second.rst``
+   * - cts-f2b
+     - 3cafa74
+     - clock tree with port registers moved (abandoned at global route)
+     - -0.07
+     - -0.09
+     - -75.1
+     -
+     - not run
+     - 8,867 hold buffers
+     -
+     - ``06_full_flow_second.rst``
+   * - full-f2
+     - 8891e80
+     - GDS; one whole ``make signoff``
+     - +19.3 (signoff, SS)
+     - 0
+     - +3.3 (signoff, FF)
+     - 0
+     - 0 router violations
+     - 113,385
+     - 16,993
+     - ``06_full_flow_second.rst``
