@@ -133,7 +133,10 @@ checks slack and electrical failed only because five rows of
     fail pending/port_buffers: nothing fails under the pending row biebrza_dms:electrical:port_buffers: remove the row
 
 We removed the five rows and ran ``signoff run --only slack,electrical`` on the
-same database into its own folder: RECHECK_RESULT.
+same database into its own folder::
+
+    PASS  electrical   19 of 19 items passed, 473 s
+    PASS  slack        36 of 36 items passed, 477 s
 
 The real misses are three. The static IR drop on VSS is 3.84% (24.2 mV)
 against 3%, at ``clkbuf_3_4_0_pix_clk_regs`` near the centre of the core, while
@@ -152,10 +155,32 @@ Figure                     ``full-f1``           ``full-f2``
 =========================  ====================  ====================
 setup, pix_clk at SS       +6.5 ps               +19.3 ps
 hold, pix_clk at FF        -1.5 ps               +3.3 ps
-electrical misses          25                    0
+electrical misses          1 slew, 24 ports      none
 port skew at SS            62.2 ps               77.6 ps
 IR drop VDD / VSS          not run               1.99% / 3.84%
 DRC                        no verdict            3,946 (V6.S.1-2-3)
 detailed route             120 min               92 min
 cells (without taps)       113,543               113,385
 =========================  ====================  ====================
+
+The project's own checks ran after the command, on the final database, in 27
+minutes. All pass and reject their bad inputs, except the clock tree check::
+
+    check_floorplan: 88 checks, 0 failed
+    PASS SLVT share 0.0% (0 of 113378 cells), at most 25%
+    PASS 0 register outputs over 32 leaf loads, worst 27 (u_input.last_column$_SDFFE_PP0P_/QN)
+    PASS 28 chains shift their patterns after exactly their lengths
+    clock       sinks     min (ns)     max (ns)  skew (ns)
+    pix_clk     19084        0.386        0.625      0.239
+    fab_clk       612        0.159        0.197      0.038
+    FAIL pix_clk skew 0.239 ns over 0.150 ns
+
+The clock tree check read the sign-off run's SS parasitics this time, where
+``full-f1`` had only the placement estimate with derates (0.468 to 0.810 ns).
+The insertion delay of pix_clk is now within its 0.70 ns, and its skew misses
+by 89 ps. The floorplan check, which stopped with a Tcl error on the routed
+database of ``full-f1``, passes; the layers of the routed wires are left to
+the command's routing check. The whole ``make signoff`` took 74 minutes.
+
+Not done in this run: the hand-off LEF and Liberty views, and an ECO stage,
+which none of the remaining misses could use, since each needs a new grid or tree.
