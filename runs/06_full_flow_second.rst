@@ -25,12 +25,12 @@ Placement
 
 The first global placement stopped in legalisation (``DPL-0036`` on
 ``scan_pix_out_26__port_buffer``). The stitch script had put the new port
-buffer at its port, which lies in the shadow of the cleanup store, with no row
-within the legaliser's reach. It now goes beside the chain's last flop. With
+buffer at its port, on the die's edge, and the legaliser found no free site
+for it within its reach. It now goes beside the chain's last flop. With
 that, the chains came out as before (706 or 707 pixel flops, 612 fabric flops)
 and setup repair after detailed placement went from WNS -140.5 ps
-(TNS -4,218 ps) to -2.5 ps (TNS -6.8 ps). The slew margin added 63 buffers on
-32 nets in the placement's design repair.
+(TNS -4,218 ps) to -2.5 ps (TNS -6.8 ps). Design repair in placement, now with
+the slew margin, put in 63 buffers on 32 nets.
 
 Clock tree trials
 -----------------
