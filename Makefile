@@ -49,8 +49,7 @@ signoff: final
 	mkdir -p build/signoff
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(if $(RECORD),--record) \
 	  2>&1 | tee build/signoff/full.log; echo $${PIPESTATUS[0]} > build/signoff/full.status
-	spef=$$(find build/signoff/full -name '*.spef' -path '*SS*' | sort | head -n 1); \
-	$(MAKE) check-all CHECKS_STAGE=final CHECKS_SPEF="$$spef" CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) \
+	$(MAKE) check-all CHECKS_STAGE=final CHECKS_SPEF=build/signoff/full/parasitics/SS.spef CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) \
 	  CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) 2>&1 | tee build/signoff/checks.log; echo $${PIPESTATUS[0]} > build/signoff/checks.status
 	tail -n 1 build/signoff/full.log
 	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/checks.status)" = 0

@@ -8,6 +8,7 @@ from pathlib import Path
 
 CHECKS = (("setup", "SS"), ("hold", "FF"))
 MODES = ("func", "shift")
+IR_DROP = re.compile(r"Worstcase IR drop: (\S+) V\nPercentage drop\s*: (\S+) %")
 
 
 def paths(report):
@@ -24,6 +25,15 @@ def paths(report):
 
 def section(title):
     return [title, "=" * len(title), ""]
+
+
+def read(path):
+    return path.read_text() if path.is_file() else ""
+
+
+def rail(net, drop):
+    volts, percent = drop
+    return f"{net}: worst {float(volts) * 1000:.1f} mV, {percent}%"
 
 
 def main():
@@ -61,8 +71,7 @@ def main():
 
     # global route congestion
     log = args.flow_logs / "5_1_grt.log"
-    text = log.read_text() if log.is_file() else ""
-    match = re.search(r"\[INFO GRT-0096\] Final congestion report:\n(.*?\nTotal[^\n]*)", text, re.DOTALL)
+    match = re.search(r"\[INFO GRT-0096\] Final congestion report:\n(.*?\nTotal[^\n]*)", read(log), re.DOTALL)
     if match:
         lines += section("global route, first pass") + match.group(1).splitlines() + [""]
     else:
@@ -72,10 +81,9 @@ def main():
     rails = []
     for net in ("VDD", "VSS"):
         log = args.signoff / "ir" / f"{net}.log"
-        text = log.read_text() if log.is_file() else ""
-        match = re.search(r"Worstcase IR drop: (\S+) V\nPercentage drop\s*: (\S+) %", text)
+        match = IR_DROP.search(read(log))
         if match:
-            rails.append(f"{net}: worst {float(match.group(1)) * 1000:.1f} mV, {match.group(2)}%")
+            rails.append(rail(net, match.groups()))
         else:
             missing.append(f"{log} (IR drop)")
     if rails:
@@ -83,12 +91,10 @@ def main():
 
     # the flow's IR-drop estimate
     log = args.flow_logs / "6_report.log"
-    text = log.read_text() if log.is_file() else ""
-    drops = re.findall(r"Worstcase IR drop: (\S+) V\nPercentage drop\s*: (\S+) %", text)
+    drops = IR_DROP.findall(read(log))
     if len(drops) == 2:
         lines += section("flow IR-drop estimate, final report")
-        lines += [f"{net}: worst {float(volts) * 1000:.1f} mV, {percent}%" for net, (volts, percent)
-                  in zip(("VDD", "VSS"), drops)] + [""]
+        lines += [rail(net, drop) for net, drop in zip(("VDD", "VSS"), drops)] + [""]
     else:
         missing.append(f"{log} (IR drop of VDD and VSS)")
 
