@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/biebrza_dms.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test model-check cases-check bench mutants coverage early signoff ci ci-flow picture
+.PHONY: test model-check cases-check bench mutants coverage early signoff
 
 # model facts that the estimator rules rest on, once good and once on a Bayer pattern
 model-check:
@@ -32,14 +32,13 @@ early: place
 
 test: model-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative
 
-# the function checks and the flow share no files, so CI runs them side by side
-ci-flow: place check-floorplan check-floorplan-negative early
-
-ci:
-	$(MAKE) -j 2 test ci-flow
 
 include flow/flow.mk
+include flow/ci.mk
+include flow/eco.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/picture.mk
 
 # Every result from the RTL to the GDS, then the whole sign-off run and the project's own checks.
 # The clock tree limits are the specification's. RECORD=1 renews runs/signoff.csv.
@@ -53,10 +52,3 @@ signoff: final
 	  CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) 2>&1 | tee build/signoff/checks.log; echo $${PIPESTATUS[0]} > build/signoff/checks.status
 	tail -n 1 build/signoff/full.log
 	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/checks.status)" = 0
-
-# layout picture for the README, drawn from the final routed database
-picture: $(FLOW_STAMPS)/final.$(FINAL_KEY)
-	mkdir -p build/picture
-	echo "read_db $(FLOW_RESULTS)/6_final.odb; write_def build/picture/final.def" > build/picture/write_def.tcl
-	openroad -no_init -exit -threads 1 build/picture/write_def.tcl > build/picture/write_def.log
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=build/picture/final.def -rd image=doc/layout.png

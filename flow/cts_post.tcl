@@ -22,14 +22,7 @@ proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc output_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(DMS_ROOT)/flow/netlist.tcl
 
 # Nets of the free-running pix_clk tree: buffers only, below no clock gate or inverter, since the
 # SRAM takes the free, upright clock.
@@ -66,7 +59,7 @@ proc choose_tap {target delay point} {
   set best ""
   set best_cost 1e9
   foreach net $::dms_tree_nets {
-    set driver [output_iterm $net]
+    set driver [net_driver $net]
     set arrival [clock_arrival_ps [sta_pin $driver]]
     if {$arrival eq ""} {
       continue
@@ -147,7 +140,7 @@ sta::worst_slack_cmd max
 foreach entry $hung {
   lassign $entry sram buffer mean target
   set tap_net [[$buffer findITerm A] getNet]
-  set delay [expr {[clock_arrival_ps [sta_pin [$sram findITerm clk]]] - [clock_arrival_ps [sta_pin [output_iterm $tap_net]]]}]
+  set delay [expr {[clock_arrival_ps [sta_pin [$sram findITerm clk]]] - [clock_arrival_ps [sta_pin [net_driver $tap_net]]]}]
   set tap [choose_tap $target $delay [pin_center [$sram findITerm clk]]]
   if {[lindex $tap 0] ne $tap_net} {
     [$buffer findITerm A] disconnect

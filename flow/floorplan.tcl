@@ -95,19 +95,12 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 # blockage, because the global placer counts each one against every fence region and diverges.
 
 # The bus stages are found from the ports, since synthesis may name the second stage after its outputs.
-proc driving_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(DMS_ROOT)/flow/netlist.tcl
 
 proc register_behind {bterm} {
   set net [$bterm getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver [driving_iterm $net]
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }

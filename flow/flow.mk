@@ -27,7 +27,7 @@ FLOW_SETTINGS = $(CLEANUP_PASSES) $(SCAN_PIX_CHAINS) $(FLOW_DONT_USE) $(FLOW_VER
 SYNTH_KEY := $(call flow_key,$(FLOW_SETTINGS),$(FLOW_VERILOG) $(addprefix $(FLOW_ROOT)/,\
 	flow/synthesis.mk flow/flow.sdc constraints/func.sdc))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(addprefix $(FLOW_ROOT)/flow/,\
-	config.mk pins.tcl scan_swap.tcl floorplan.tcl pdn.tcl))
+	config.mk netlist.tcl pins.tcl scan_swap.tcl floorplan.tcl pdn.tcl))
 GLOBAL_PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_ROOT)/,\
 	flow/scan_stitch.tcl flow/check_stage.tcl constraints/shift.sdc))
 PLACE_KEY := $(call flow_key,$(GLOBAL_PLACE_KEY),$(FLOW_ROOT)/flow/place_repair.tcl)

@@ -4,38 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(SCAN_CHAIN_LIMIT)
 
-# Clock port behind a register, traced through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source $::env(DMS_ROOT)/flow/netlist.tcl
 
-# Rows of flops in bands of the given height, each band walked opposite to the last
 proc serpentine {flops descending band} {
   set order [expr {$descending ? "-decreasing" : "-increasing"}]
   set bands [dict create]
@@ -97,12 +67,7 @@ proc drive_scan_output {bterm net} {
   set load $bterm
   set tied [$bterm getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach candidate [$tied getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [net_driver $tied]
     if {$driver eq ""} {
       utl::error FLW 721 "[$bterm getName] has no driver to replace"
     }
@@ -153,12 +118,11 @@ proc port_buffer_master {} {
 }
 
 proc output_iterm_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    utl::error FLW 728 "net [$net getName] has no driver"
   }
-  utl::error FLW 728 "net [$net getName] has no driver"
+  return $driver
 }
 
 proc stitch {flops in_name out_name} {
@@ -191,7 +155,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [$inst findITerm CLK]]
+  set port [source_port [$inst findITerm CLK]]
   if {![dict exists $domains $port]} {
     utl::error FLW 724 "scan flop [$inst getName] is clocked from '$port', not pix_clk or fab_clk"
   }

@@ -64,42 +64,8 @@ proc unit_macro {token} {
   return $found
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow netlist.tcl]
 
-# Port behind a pin, through buffers, inverters and clock gates
-proc source_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Scan input pins and output ports reached from a net, through buffers
 proc scan_loads {net} {
   set found {}
   set nets [list $net]

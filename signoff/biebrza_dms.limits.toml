@@ -102,3 +102,16 @@ max = 528
 figure = "latency_margin_cycles"
 value = "(4 + bench_cleanup_passes) * 528 + 56 - bench_latency_cycles"
 min = 0
+
+# outline, fixed at RTL freeze: 54% utilization of the placed design (about
+# 30,400 um2 of cells, taps and SRAMs) on a core about 3:2, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 57600
+max = 60000
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.40
+max = 1.60

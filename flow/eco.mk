@@ -1,0 +1,1 @@
+# ECO stage on the routed database
