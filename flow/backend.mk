@@ -11,11 +11,6 @@ export POST_CTS_TCL = $(DMS_ROOT)/flow/cts_post.tcl
 export DMS_FLOW_SDC = $(DMS_ROOT)/flow/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold repair is first used after the tree, and config.mk's 20 ps is too wide there: it put 18,482
-# endpoints into repair, twice as many as 15 ps, since most neighbours on a scan chain have 15 to
-# 20 ps of hold slack. More than 6,000 buffers went in, and repair had not converged in ten minutes.
-export HOLD_SLACK_MARGIN = 15
-
 # Each stage's metrics report takes about five minutes at this size; the stage scripts and signoff
 # report what is judged.
 export SKIP_REPORT_METRICS = 1

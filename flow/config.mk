@@ -9,9 +9,11 @@ export PLATFORM = asap7
 include $(DMS_ROOT)/flow/synthesis.mk
 
 # timing repair. Run full-f1 met hold in the flow with a 15 ps margin and missed it at sign-off by
-# 1.5 ps on two scan-input paths at FF, and one scan input pin reached 0.327 ns of slew against 0.32:
-# the margins below leave room for the difference between the flow's parasitics and extraction.
-export HOLD_SLACK_MARGIN = 20
+# 1.5 ps on two scan-input paths at FF, and one scan input pin reached 0.327 ns of slew against 0.32.
+# A 20 ps hold margin put 18,482 endpoints into repair after the tree (most neighbours on a scan chain
+# have 15 to 20 ps of hold slack) and had not converged after 6,000 buffers, so hold keeps 15 ps and
+# the ECO stage after routing mends what extraction shows.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 10
 
