@@ -409,3 +409,37 @@ with no macro at either edge. Its two stages are fenced in that span at about
 one third and two thirds of the height. Signals route on M2 to M7 and power
 on M8 and M9. The flow's floorplan section of the integration notes gives the
 macro places and the derivation of the outline.
+
+Power grid
+----------
+
+Each supply is a mesh of vertical M9 straps, 1.2 um wide, that also form the
+block's supply pins. Every standard cell row has M1 and M2 rails (18 nm wide)
+stacked to each M9 strap of its net that it crosses, with two cuts a level.
+The SRAMs have M5 straps across their M4 supply pins and horizontal M8 straps
+from those to M9.
+
+We size the grid from the workload's power at SS. Run full-f2 drew 121 mW at
+0.63 V, about 192 mA on each rail, and the drop limit of 3% leaves 18.9 mV per
+rail. With the platform's RC values, an M1 and M2 rail pair is 28 ohm/um and a
+stack from M2 to M9 about 46 ohm (V2 to V4 at 17.2 and 11.8 ohm a cut, V5 a
+single cut of 11.8, V6 to V8 at 8.2 and 6.3). About 75,000 um of rail per net
+gives an average load of 2.6 uA/um, and clock buffers and register banks
+reach about five times that.
+
+With the straps of one net at pitch P, a rail span between two stacks drops
+``i r P^2 / 8`` and a stack carries ``i P``. A rail that ends at an SRAM or at
+the core edge is fed from one side, so its tail drops ``i r P^2 / 2``, and
+this is the worst case. At five times the average load:
+
+========  ===========  ===========  =========
+P (um)    tail (mV)    stack (mV)   sum (mV)
+========  ===========  ===========  =========
+10.8      21           6.5          27
+5.4       5.3          3.2          8.5
+========  ===========  ===========  =========
+
+The block uses P = 5.4 um, which leaves about half of the budget for the top
+level's bumps and straps. The via arrays are legal by construction: a cut pitch
+of 0.098 um keeps V6 and V7 cuts 66 nm apart (rule 45 nm) and V8 cuts 58 nm
+(rule 57 nm), and the M8 to M9 arrays over the SRAMs use 0.114 um.
