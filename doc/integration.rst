@@ -1,16 +1,367 @@
 Integration notes
 =================
 
-Biebrza-DMS is a flat ASAP7 block with two clock domains. The die carries two
-instances, each on its own vertical stripe, with the sensor front end abutting
-the west edge and the tone block abutting the east edge. This page lists what
-the chip integrator needs beyond the interface specification.
+Biebrza-DMS is a flat ASAP7 hard block of 295.92 x 198.72 um with two clock
+domains. The pixel domain (pix_clk) takes raw pixels from the sensor front end
+on the west edge and hands RGB to the tone block on the east edge. The fabric
+domain (fab_clk) carries the statistics return bus from the south edge to the
+north edge through two register stages. No signal crosses between the domains.
+The die carries two instances. The interface specification defines the ports
+cycle by cycle, and the specification defines the arithmetic.
+
+Figures marked with a run come from that run and will be replaced by those of
+the release run. Run ``full-f2`` is the latest complete run.
+
+Two instances and their stripes
+-------------------------------
+
+The image is cut into vertical stripes of at most 512 columns, and each
+instance demosaics its own stripes. Every window in the engine mirrors at the
+stripe edge (specification, section "Border rule"), which is right at the edge
+of the image but not at an edge that another stripe continues. An output pixel
+depends on the raw columns up to 4 + P away from it (2 in the line store, 1 in
+the candidate store, 1 in the selector and 1 for each cleanup pass), so with P = 1 the
+last five output columns before an inner stripe edge differ from what one wide
+engine would give.
+
+Neighbouring stripes therefore share 2 (4 + P) = 10 raw columns. The sensor
+front end sends these columns to both instances, and the tone block keeps the
+outputs of the left stripe up to five columns before its inner edge and those
+of the right stripe from its sixth column on. For example, a 1,000-column
+image can be split like this:
+
+==============  ===============  =====  ================  ====================
+Stripe          Raw columns      W      Outputs kept      Column offset
+==============  ===============  =====  ================  ====================
+left            0 to 509         510    0 to 504          co
+right           500 to 999       500    505 to 999        (co + 500) mod 6
+==============  ===============  =====  ================  ====================
+
+Here co is the column offset of the image's column 0, and W must be even. The
+row offset of the pattern phase is the same for both stripes, and the column
+offset of a stripe is that of its first column, so the front end sets it with a
+configuration word before each stripe.
+
+The overlap sets the throughput. An inner stripe of 512 columns yields 502 new
+columns in each 528-cycle line period (512 pixels and the 16-cycle gap), so two
+instances give 2 x 502 / 528 x 1.0 GHz = 1.90 Gpixel/s against the 1.60
+Gpixel/s that 40-megapixel bursts at 40 frames per second need. Each stripe also
+costs 4 + P flush rows and the drain at its end, which is small against a
+stripe of a few thousand rows.
+
+The statistics bus pins have the same x position and layer on the south and
+north edges. If the two instances are stacked north to south, the bus passes
+from one to the other by abutment, bit for bit, and takes four fab_clk cycles
+through both.
+
+Floorplan
+---------
+
+Flat synthesis with one cleanup pass gives about 12,750 um2 of cells with scan
+and taps. The clock tree and timing and hold repair add about 12%, so about
+14,300 um2 of cells and 16,071 um2 of SRAM fill a core of 291.6 x 194.4 um
+(3:2) at 54%. Both core edges are multiples of 2.16 um, so they lie on the
+row, site and M4 track grids. The die adds 2.16 um on each side. Run
+``full-f2`` routed 16,993 um2 of cells, 58.3% of the core.
+
+The statistics bus runs through a span 40 um wide at the middle of the core
+(x = 127.96 to 167.96 um). No macro stands in the span, and its two register
+stages are fenced in regions of about 36 x 8.1 um centred at one and two
+thirds of the core height. The SRAMs are placed from the data flow:
+
+====================  =================  =====================  ===========
+Store                 Macro              Origin (um)            Orientation
+====================  =================  =====================  ===========
+raw store             fakeram_256x128    2.16, 2.16             MY
+candidate H           fakeram7_256x256   32.88, 2.16            R0
+candidate V           fakeram7_256x256   66.13, 2.16            MY
+candidate D45         fakeram7_256x256   167.96, 2.16           R0
+candidate D135        fakeram7_256x256   201.21, 2.16           MY
+counts                fakeram_256x64     111.24, 154.56         MY
+cleanup pass 0        fakeram7_256x256   260.51, 112.56         R0
+====================  =================  =====================  ===========
+
+The raw store sits in the south-west corner under the raw pins, with a 14 um
+channel for the window logic between it and candidate H. The candidate stores
+line the south edge on both sides of the span. The counts store touches the
+west side of the span on the north edge, facing the scorer. The cleanup store
+takes the north-east corner, above the RGB pins, and the corner has room for
+two more passes.
+
+Pins
+----
+
+=====  =================  =========  ===========================================
+Edge   Ports              Layer      Placement
+=====  =================  =========  ===========================================
+west   pix_clk,           M4         placed by the pin placer between
+       pix_rst_n, raw_*              y = 92.16 and 190.56 um, above the raw store
+east   rgb_*              M4         placed by the pin placer between
+                                     y = 8.16 and 106.56 um, below the cleanup
+                                     stores
+south  stat_in_*,         M5, M7     fixed by the pin script, inside the span
+       fab_clk,
+       fab_rst_n
+north  stat_out_*,        M5, M7     fixed by the pin script, with scan_pix_*
+       scan_*                        spread over the rest of the edge
+top    VDD, VSS           M9         the grid's straps
+=====  =================  =========  ===========================================
+
+The sensor front end abuts the west edge and the tone block the east edge, so
+their M4 pins must meet ours at the same y. The pin placer orders the west and
+east pins within their ranges in each run, so the neighbours must take those
+positions from the release LEF. In run
+``full-f2`` the raw pins and pix_rst_n lay between y = 150.25 and 161.39 um
+with pix_clk at 190.48 um, and the RGB pins between y = 102.64 and 106.48 um.
+
+The statistics bus keeps the fabric's bit order from west to east:
+stat_*_data[0] is westmost, the data bits rise eastward and the sideband bits
+follow east of data bit 255. Bit n of the 288 (data bits first, then the
+sideband) is aimed at x = 130.74 + 0.12 n um and snapped to the track grid of
+its layer. Even bits are on M5 (pins of 0.024 x 0.084 um, 0.24 um apart) and
+odd bits on M7 (0.032 x 0.070 um). The positions follow from the outline
+alone, so they are the same in every run with this outline:
+
+=====================  =========  ==========
+Pin                    Layer      x (um)
+=====================  =========  ==========
+fab_clk (south)        M5         129.756
+scan_fab_in (north)    M5         129.756
+scan_en (north)        M5         128.748
+stat_*_data[0]         M5         130.764
+stat_*_data[1]         M7         130.832
+stat_*_data[127]       M7         146.000
+stat_*_data[128]       M5         146.124
+stat_*_data[255]       M7         161.360
+stat_*_side[0]         M5         161.484
+stat_*_side[31]        M7         165.200
+fab_rst_n (south)      M5         166.188
+scan_fab_out (north)   M5         166.188
+=====================  =========  ==========
+
+The 27 pairs of scan_pix_in[k] and scan_pix_out[k] sit on M5 on the north
+edge, 1.0 um apart within a pair, spread evenly over the edge outside the span
+(x = 6.30 um for scan_pix_in[0] to 289.60 um for scan_pix_out[26] in run
+``full-f2``).
+
+Clocks
+------
+
+=====  =======  =======  =======  =========================  ==================
+Mode   pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
+=====  =======  =======  =======  =========================  ==================
+func   1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
+shift  10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
+=====  =======  =======  =======  =========================  ==================
+
+The two clocks are asynchronous and no path crosses between them, so the
+top-level SDC needs no exception between them inside the block. The pixel tree
+is rooted at the pix_clk pin on the west edge, and the fabric tree stays inside
+the bus span.
+
+The top-level tree should treat each clock pin as a sink with the block's mean
+insertion delay below, so that the block's registers are clocked, on average,
+together with the registers of the sensor front end, the tone block and the
+fabric. The port budgets count from this mean arrival. Each figure is the mean
+over the registers of the midpoint between early and late arrival, from the
+sign-off run of ``full-f2``. The last column gives the largest distance of a
+port register from that mean.
+
+=======  ======  =================  ======================  ===================
+Clock    Corner  Mean arrival (ns)  Registers (ns)          Port registers (ps)
+=======  ======  =================  ======================  ===================
+pix_clk  SS      0.508              0.386 to 0.625          77.6
+pix_clk  TT      0.380                                      66.3
+pix_clk  FF      0.309                                      59.7
+fab_clk  SS      0.178              0.159 to 0.197          6.9
+fab_clk  TT      0.130                                      6.8
+fab_clk  FF      0.105                                      7.1
+=======  ======  =================  ======================  ===================
+
+The range over all registers was measured at SS only, by the clock tree check
+on the extracted parasitics. The port registers of pix_clk stray more than
+the 50 ps that sign-off allows, so this is an open item of the block, and the
+worst of them is the output unit's FIFO count. The arrivals are the same in
+shift mode.
+
+Port budgets
+------------
+
+A budget is the part of the 1.0 ns cycle that the block leaves to the outside,
+counted from the mean clock arrival at the block's registers. An input budget
+of 450 ps means the neighbour's data reaches our pin at most 450 ps after that
+edge. An output budget of 400 ps means our data reaches the pin early enough
+to leave the neighbour 400 ps before the next edge, so at 600 ps minus the
+uncertainty. Every minimum delay is 0 ps. Every input is driven by a BUFx2 in
+the constraints, the clock pins too, and every output drives 10 fF.
+
+=================================  =========  ==========  ==========  ==========  =================
+Ports                              func in    func out    shift in    shift out   Neighbour
+=================================  =========  ==========  ==========  ==========  =================
+raw_* (raw_tready is the output)   450 ps     450 ps      450 ps      450 ps      sensor front end
+rgb_* (rgb_tready is the input)    400 ps     400 ps      400 ps      400 ps      tone block
+stat_in_*, stat_out_*              550 ps     550 ps      550 ps      550 ps      fabric
+pix_rst_n, fab_rst_n               500 ps                 500 ps                  reset logic
+scan_en, scan_pix_*, scan_fab_*    200 ps     200 ps      3.0 ns      3.0 ns      test controller
+=================================  =========  ==========  ==========  ==========  =================
+
+In func mode scan_en is held at 0 and the scan ports are timed at 200 ps so
+that they stay constrained. In shift mode the functional ports keep their
+budgets.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own domain
+alone. The block samples each reset in registers at its port and has no
+synchronizer, so the top must assert and release each reset on its own clock
+and meet the 500 ps budget. The shortest reset is one cycle low. Below, e0 is
+the first rising edge that samples the reset low, e1 the edge after it, and er
+the first edge that samples it high again.
+
+Pixel reset (pix_rst_n, on pix_clk):
+
+=====================  ==================================  ====================================
+Edges                  Raw stream                          RGB stream
+=====================  ==================================  ====================================
+e0 and e1              a word taken here is dropped        a transfer completes normally
+after e1 to er + 1     raw_tready low                      rgb_tvalid, rgb_tuser and rgb_tlast
+                                                           low
+er + 2 on              raw_tready rises and the first      words follow as the new frame
+                       word can be taken at er + 2         leaves
+=====================  ==================================  ====================================
+
+A pixel reset empties the pipeline, the output FIFO and the echo queue, and
+restores the configuration defaults. A frame in progress is abandoned, so the
+tone block sees it end early and must wait for the next rgb_tuser[0]. The
+statistics bus runs on untouched.
+
+Fabric reset (fab_rst_n, on fab_clk):
+
+=====================  ============================================================
+Edges                  Statistics bus
+=====================  ============================================================
+e0 to er               words sampled on stat_in are lost
+after e1 to er + 1     stat_out_data and stat_out_side are zero
+er + 1                 stat_in is sampled again, and this word leaves after er + 2
+=====================  ============================================================
+
+The pixel streams are not disturbed by a fabric reset. The testbench checks
+each reset alone in mid-traffic and the first access after it (specification,
+section "Verification").
+
+Configuration words
+-------------------
+
+A raw word with raw_tuser[1] high is a configuration word. Bits [15:13] select
+a register and bits [12:0] carry the value:
+
+======  =================  ===============================================  ============
+Select  Register           Value taken                                      Default
+======  =================  ===============================================  ============
+0       stripe width W     value with bit 0 cleared, limited to 32 to 512   512
+1       frame height H     value limited to 8 to 8191                       1024
+2       pattern phase      row offset [5:3], column offset [2:0]; 6 and 7   0, 0
+                           are taken as 0 and 1
+3       cleanup enable     bit p enables pass p                             all on
+4 to 7  none               echoed only
+======  =================  ===============================================  ============
+
+A word is taken as soon as raw_tready allows, even inside a frame, and becomes
+active at the next frame start. So the front end can send the width, height and
+phase of the next stripe while the current one is still running. Every word is
+echoed on the RGB stream with rgb_tdata[15:0] equal to the word,
+rgb_tdata[35:16] zero, rgb_tuser equal to its raw_tuser and rgb_tlast equal to
+its raw_tlast. The tone block tells echoes from pixels by rgb_tuser[1]. Echoes
+keep the order of their words, follow every pixel of the frames that ended
+before the word was taken and precede the first pixel of every later frame.
+Four echoes can wait, and raw_tready stays low while four wait.
+
+Line metadata and latency
+-------------------------
+
+The tone block carries line metadata through a matched delay. With rgb_tready
+high and a source that keeps its line period L (W pixels plus a gap G of at
+least 4 + P cycles), a pixel leaves (4 + P) L + 38 cycles after it was taken.
+At W = 512 and G = 16 this is 5 x 528 + 38 = 2,678 cycles, which is what the
+testbench's workload run measured in run ``full-f2``. The latency check
+(``make check-latency``) found the same 38 cycles over the line periods at
+widths 64 and 200. The specification allows up to (4 + P) L + 56 cycles, so a
+design change may still move the 38. In rows, the delay is 4 + P = 5 rows plus
+38 cycles.
+
+The last 4 + P rows of each frame leave earlier, because the flush rows that
+push them out follow at W + 4 + P cycles rather than W + G. A pause of the
+source or a low rgb_tready cycle also shifts every later row. A fixed delay in
+cycles therefore fits only steady traffic, and we recommend counting rows on
+the RGB stream instead. rgb_tuser[0] marks pixel (0, 0) and rgb_tlast marks the
+last pixel of each row, so the metadata of row y can be matched to the y-th
+row end after the frame start.
+
+Power
+-----
+
+The sign-off power of run ``full-f2`` is taken at SS on the activity of the
+testbench's workload run, averaged over its whole 11,162 ns. This includes the
+first 2,678 cycles, in which no pixel has left yet, and the drain after the
+last input row, so it is an average over filling, full rate and draining rather
+than a full-rate figure.
+
+=========================  ==========
+Group                      Power (mW)
+=========================  ==========
+clock network              25.3
+registers                  29.0
+combinational logic        16.5
+SRAM macros                50.3
+total                      121.1
+=========================  ==========
+
+Leakage is 1.6 mW of the total. At 0.63 V the total is about 192 mA on each
+rail.
+
+VDD and VSS are brought out as the vertical M9 straps of the block's grid,
+1.2 um wide, running over the whole core height (y = 2.15 to 196.57 um in run
+``full-f2``). The straps of the two nets alternate, and their pitch is given in
+the specification's section "Power grid". The current grid has a pitch of 5.4 um
+for each net. Run ``full-f2`` had 27 straps of each net at 10.8 um, with VSS at
+x = 4.86 + 10.8 k um and VDD at x = 8.06 + 10.8 k um (k = 0 to 26, centres).
+The top-level grid must connect to every strap.
+
+The block's static IR-drop limit is 3% of 0.63 V on each rail, with 5 mW for
+each 256x256 macro, 3 mW for the 256x128 and 2 mW for the 256x64. Run
+``full-f2`` dropped 1.99% on VDD and 3.84% on VSS, which misses the limit, on
+the older 10.8 um grid. The top level's drop to the block's straps adds to the
+block's own, so the chip's share for each instance must allow for both.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, whose Liberty views are typical only.
+Every timing figure that involves them is an estimate: the slacks, the clock
+insertion delays and port register spreads above, and the port budgets as
+met. The constraints derate the SRAMs by 10% instead of 5% for this reason.
+The SRAM power is what their Liberty and the stated macro powers give, so the
+power and the IR drop are estimates too, and the activity comes from a
+simulation without delays, which leaves glitch power out. The cycle counts
+(latency, throughput and the matched delay), the pin positions and the outline
+do not rest on these views.
+
+Scan
+----
+
+Every flop is an SDFH scan flop after the floorplan stage, stitched by location
+into 27 pixel-domain chains of 706 or 707 flops and one fabric-domain chain of
+612 (the limit is 800). Within a chain the flops of one clock gate follow each
+other. SDFH has only an inverting output, so every chain inverts and a tester
+expects the shifted-out stream inverted once for each flop. scan_en also drives
+the test enable of every clock gate.
 
 Views
 -----
 
 ``make`` targets build every view from the RTL and the flow scripts in this
-repository; nothing of a run is committed.
+repository, and nothing of a run is committed.
 
 ==============  ==========================================================
 View            Made by
@@ -19,73 +370,7 @@ netlist         synthesis (``make synth``), then the routed netlist
 SDC             ``constraints/func.sdc`` and ``constraints/shift.sdc``
 DEF, ODB        ``make place``, ``make cts``, ``make route``, ``make final``
 GDS             ``make final``, streamed with the platform's layer map
-LEF, Liberty    not written yet; to be written from the routed database,
-                one corner a session
 SPEF            extracted by ``signoff`` from the routed database
+LEF, Liberty    written from the routed database for the release, one corner
+                a session (not written for run ``full-f2``)
 ==============  ==========================================================
-
-The memory views are the kit's fakeram macros, whose Liberty is typical only.
-Every timing figure that rests on them is an estimate, and the constraints
-derate them by 10% rather than 5%.
-
-Clocks and resets
------------------
-
-====================  ===========  ==========================================
-Port                  Period       Notes
-====================  ===========  ==========================================
-pix_clk               1.0 ns       tree rooted on the west edge
-fab_clk               1.0 ns       tree kept inside the bus span
-both, scan shift      10 ns        scan_en high
-====================  ===========  ==========================================
-
-The clocks are asynchronous and no path crosses between them, so the top-level
-SDC needs no exception between them. Both resets are synchronous and active
-low; each is sampled at its port by registers that clone it, so the reset net
-from the chip needs to meet only the 500 ps input budget.
-
-Port budgets
-------------
-
-The budgets count from the mean clock arrival at the block's registers, as
-the constraints set them through ``at_mean_arrival``.
-
-==================  ==============  ==============  ==========================
-Ports               Input delay     Output delay    Neighbour
-==================  ==============  ==============  ==========================
-raw_*               450 ps          450 ps          sensor front end (west)
-rgb_*               400 ps          400 ps          tone block (east)
-stat_*              550 ps          550 ps          fabric (south, north)
-pix_rst_n,          500 ps                          chip reset
-fab_rst_n
-scan_*              3.0 ns          3.0 ns          test controller (shift)
-==================  ==============  ==============  ==========================
-
-Every port is driven by a BUFx2 and loads 10 fF in the constraints.
-
-Statistics bus
---------------
-
-The bus enters on the south edge and leaves on the north edge in the fabric's
-bit order: stat_*_data[0] is westmost, the data bits rise eastward and the
-sideband bits follow east of data bit 255. Each bit has the same x position on
-both edges, so two instances stacked north to south abut bit for bit. The pins
-sit on M5 and M7 inside a span about 40 um wide near the middle of the die.
-
-Scan
-----
-
-Every flop is an SDFH scan flop after the floorplan stage, stitched by location
-into 27 pixel-domain chains of 706 or 707 flops and one fabric-domain chain of
-612 (the limit is 800). Within a chain the flops of one clock gate follow each
-other. SDFH has only an inverting output, so every chain inverts: a tester
-expects the shifted-out stream inverted once for each flop. scan_en also drives
-the test enable of every clock gate.
-
-Power
------
-
-The power mesh is on M8 and M9 with block pins on M9. The static IR-drop target
-is 3% of 0.63 V on each rail, with 5 mW for each 256x256 macro, 3 mW for the
-256x128 and 2 mW for the 256x64. In a hierarchy this share adds to the chip
-grid's own drop.

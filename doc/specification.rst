@@ -443,3 +443,32 @@ The block uses P = 5.4 um, which leaves about half of the budget for the top
 level's bumps and straps. The via arrays are legal by construction: a cut pitch
 of 0.098 um keeps V6 and V7 cuts 66 nm apart (rule 45 nm) and V8 cuts 58 nm
 (rule 57 nm), and the M8 to M9 arrays over the SRAMs use 0.114 um.
+
+Verification
+------------
+
+The self-checking testbench drives the block at its ports only and takes
+every expected word from the reference model. Its runs are listed in the
+testbench notes (section "Runs"). Three of them answer the verification
+requirements by name. Edges e0, e1 and er are those of the interface
+specification, section "Resets".
+
+=======================  =======================  ==================================================
+Requirement              Run                      Checked
+=======================  =======================  ==================================================
+pixel reset alone, in    ``test=pixel_reset``     pix_rst_n is low for one cycle while words move on
+mid-traffic, and an                               both streams, and later in an input pause and in a
+access in the first                               full-FIFO stall. fab_rst_n stays high and the
+cycle after it ends                               statistics bus is compared in each cycle around
+                                                  the reset. The next word is taken at edge er + 2.
+fabric reset alone, in   ``test=fabric_reset``    fab_rst_n is low for one, four and two cycles
+mid-traffic, and an                               while pixel words move and pix_rst_n stays high.
+access in the first                               stat_out is zero after edge er + 1, and the
+cycle after it ends                               stat_in word sampled at edge er + 1 leaves after
+                                                  edge er + 2.
+sustained workload for   ``test=workload``        One 512 x 16 frame with 16-cycle gaps and
+throughput and power                              rgb_tready high. Output rows are at most 528
+                                                  cycles apart (figure ``bench_line_cycles``) and
+                                                  every pixel meets the latency bound. The whole
+                                                  run gives the activity for power.
+=======================  =======================  ==================================================

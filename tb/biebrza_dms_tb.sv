@@ -543,6 +543,49 @@ module biebrza_dms_tb;
     pixel_reset(4, 1'b0, name, 0);
   endtask
 
+  // each reset alone
+
+  int          raw_first_accesses = 0;
+  int          fabric_first_accesses = 0;
+  int          fabric_reset_moves = 0;
+
+  // Started after the run's first reset, which takes both domains at once. It looks a quarter
+  // cycle ahead of each rising edge, where the bench's inputs and the outputs of a netlist have
+  // settled, and counts the transfers of rising edge 'edges' + 1.
+  task automatic watch_pixel_side();
+    forever begin
+      @(negedge pix_clk);
+      #(period_ns / 4.0);
+      if (!pix_rst_n && !fab_rst_n) fail("pix_rst_n and fab_rst_n low together");
+      if (reset_er >= 0 && int'(edges) + 1 == reset_er + 2 && raw_tvalid && raw_tready) raw_first_accesses++;
+      if (!fab_rst_n && ((raw_tvalid && raw_tready) || (rgb_tvalid && rgb_tready))) fabric_reset_moves++;
+    end
+  endtask
+
+  // The word that edge er + 1 samples on stat_in is the first to leave, after edge er + 2.
+  task automatic watch_fabric_side();
+    logic         was_low;
+    logic [287:0] first_word;
+    was_low = 1'b0;
+    forever begin
+      @(posedge fab_clk);
+      if (!was_low || !fab_rst_n) begin
+        was_low = !fab_rst_n;
+        continue;
+      end
+      was_low = 1'b0;
+
+      @(posedge fab_clk);
+      first_word = {stat_in_side, stat_in_data};
+      @(negedge fab_clk);
+      if ({stat_out_side, stat_out_data} !== '0) fail("stat_out not zero after edge er + 1 of a fabric reset");
+      @(negedge fab_clk);
+      if ({stat_out_side, stat_out_data} !== first_word)
+        fail("stat_in of edge er + 1 not at stat_out after edge er + 2 of a fabric reset");
+      fabric_first_accesses++;
+    end
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -605,17 +648,20 @@ module biebrza_dms_tb;
 
   task automatic run_pixel_reset();
     start("pixel_reset", 14000);
+    fork
+      watch_pixel_side();
+    join_none
 
     // one cycle low in mid-traffic
     wait_event(1);
     if (pixels_out <= 256 || rgb_tvalid !== 1'b1) fail("pixel traffic not flowing before the mid-traffic reset");
-    pixel_reset(1, 1'b1, "pixel_reset", 1);
+    pixel_reset_alone(1, 1'b1, 1);
 
     // during an input pause
     wait_event(1);
     wait_cycles(20);
     if (pixels_out != 256) fail("first frame incomplete before the reset in the input pause");
-    pixel_reset(5, 1'b0, "pixel_reset", 2);
+    pixel_reset_alone(5, 1'b0, 2);
 
     // during a full-FIFO stall, with echoes still queued
     wait_event(1);
@@ -628,26 +674,54 @@ module biebrza_dms_tb;
       end
     end
     if (echoes_out >= configs_taken) fail("no echo waiting when the stall reset starts");
-    pixel_reset(3, 1'b1, "pixel_reset", 3);
+    pixel_reset_alone(3, 1'b1, 3);
     ready_held_low = 1'b0;
     finish_segment();
+    if (fab_resets_done != 1) fail("fab_rst_n asserted after the start of the run");
+  endtask
+
+  // The statistics bus must be compared in each cycle around the reset, and the next segment's
+  // first word taken at edge er + 2.
+  task automatic pixel_reset_alone(int cycles, bit poisoned, int next_segment);
+    int compared_before;
+    int edges_before;
+    compared_before = stat_compared;
+    edges_before = int'(edges);
+    pixel_reset(cycles, poisoned, "pixel_reset", next_segment);
+    if (stat_compared - compared_before < int'(edges) - edges_before - 1)
+      fail($sformatf("statistics bus compared in %0d of %0d cycles around the pixel reset",
+                     stat_compared - compared_before, int'(edges) - edges_before));
+    if (raw_first_accesses != next_segment)
+      fail("no raw transfer at edge er + 2, the first edge after the pixel reset");
   endtask
 
   task automatic run_fabric_reset();
     check_latency = 1'b1;
     check_rows = 1'b1;
     start("fabric_reset", 4000);
+    fork
+      watch_pixel_side();
+      watch_fabric_side();
+    join_none
+
     wait_cycles(300);
-    fab_reset_cycles = 1;
-    fab_reset_request++;
-    wait_cycles(250);
-    fab_reset_cycles = 4;
-    fab_reset_request++;
-    wait_cycles(400);
-    fab_reset_cycles = 2;
-    fab_reset_request++;
+    fabric_reset_alone(1, 250);
+    fabric_reset_alone(4, 400);
+    fabric_reset_alone(2, 150);
     finish_segment();
     if (fab_resets_done != 4) fail($sformatf("%0d fabric resets completed, expected 4", fab_resets_done));
+    if (fabric_first_accesses != 3)
+      fail($sformatf("%0d of 3 fabric resets showed their first stat_in word", fabric_first_accesses));
+  endtask
+
+  // Pixel words must move while fab_rst_n is low.
+  task automatic fabric_reset_alone(int cycles, int after);
+    int moves_before;
+    moves_before = fabric_reset_moves;
+    fab_reset_cycles = cycles;
+    fab_reset_request++;
+    wait_cycles(after);
+    if (fabric_reset_moves == moves_before) fail("no pixel transfer while fab_rst_n was low");
   endtask
 
   task automatic run_defaults();
