@@ -4,6 +4,10 @@ set limit 32
 if {[info exists ::env(FANOUT_LIMIT)]} {
   set limit $::env(FANOUT_LIMIT)
 }
+set shown 10
+if {[info exists ::env(FANOUT_ROWS)]} {
+  set shown $::env(FANOUT_ROWS)
+}
 
 set check_name check_fanout
 source [file join [file dirname [info script]] check_load.tcl]
@@ -93,7 +97,7 @@ if {$registers == 0} {
 set rows [lsort -integer -decreasing -index 0 $rows]
 puts "Register outputs of [$block getName] in $::env(CHECK_DB), leaf loads through buffers and inverters:"
 puts [format "  %6s %10s  %s" loads repeaters register]
-foreach row [lrange $rows 0 9] {
+foreach row [lrange $rows 0 [expr {$shown - 1}]] {
   lassign $row loads repeaters name pin master
   puts [format "  %6d %10d  %s/%s (%s)" $loads $repeaters $name $pin $master]
 }
