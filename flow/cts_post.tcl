@@ -1,4 +1,4 @@
-# After the tree: SRAM clocks on the register tree, port budgets from the built tree, then repair
+# After the tree: gated branches balanced, SRAM clocks on the register tree, port budgets, then repair
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
@@ -51,20 +51,27 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The tree net whose arrival, plus the delay through the new clock cell and its wires, comes
+# Arrival and place of the driver of every tap net, measured once for each round of choices
+proc measure_taps {} {
+  set ::dms_taps {}
+  foreach net $::dms_tree_nets {
+    set driver [net_driver $net]
+    set arrival [clock_arrival_ps [sta_pin $driver]]
+    if {$arrival ne ""} {
+      lappend ::dms_taps [list $net $arrival {*}[[$driver getInst] getLocation]]
+    }
+  }
+}
+
+# The tap net whose arrival, plus the delay through the new clock load and its wires, comes
 # nearest the target; a tap far from the point (x y, database units) costs 0.3 ps a micron.
 proc choose_tap {target delay point} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $point pin_x pin_y
   set best ""
   set best_cost 1e9
-  foreach net $::dms_tree_nets {
-    set driver [net_driver $net]
-    set arrival [clock_arrival_ps [sta_pin $driver]]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
+  foreach tap $::dms_taps {
+    lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set cost [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
     if {$cost < $best_cost} {
@@ -75,10 +82,154 @@ proc choose_tap {target delay point} {
   return $best
 }
 
+# Flop clock pins below a net, through buffers
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival_ps {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [clock_arrival_ps [sta_pin $iterm]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
 set block [ord::get_db_block]
+set ::dms_tree_nets [free_tree_nets]
+
+# Clock gates on the free tree's mean. The builder balances gated branches by their level count, and
+# in run full-f2 the mean arrival of their flops came out from 427 to 557 ps at SS, against 552 for
+# the free tree, which carries 360 of the 410 port registers. Each gate whose flops are early gets a
+# chain of BUFx2 ahead of its clock pin, sized from 20 ps a stage and then corrected once with the
+# delay that its own chain measured.
+set free_flops [sinks_below [[$block findBTerm pix_clk] getNet]]
+set gate_flops [dict create]
+foreach net $::dms_tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      dict set gate_flops $inst [sinks_below [[$inst findITerm GCLK] getNet]]
+    }
+  }
+}
+set free_mean [mean_arrival_ps $free_flops]
+utl::info FLW 735 [format "%d clock gates to balance on %d free flops, mean arrival %.1f ps" \
+  [dict size $gate_flops] [llength $free_flops] $free_mean]
+
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::delay_index 0
+
+# Delay stages ahead of a gate's clock pin, nearest the gate first
+proc delay_stages {gate} {
+  set stages {}
+  set driver [net_driver [[$gate findITerm CLK] getNet]]
+  while {$driver ne "" && [string match gate_delay_* [[$driver getInst] getName]]} {
+    lappend stages [$driver getInst]
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $stages
+}
+
+proc add_delay_stage {gate} {
+  set block [ord::get_db_block]
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  set name "gate_delay_$::delay_index"
+  incr ::delay_index
+  set stage [odb::dbInst_create $block $::delay_master $name]
+  set stage_net [odb::dbNet_create $block "${name}_net"]
+  $stage_net setSigType CLOCK
+  $stage setLocation {*}[$gate getLocation]
+  $stage setPlacementStatus PLACED
+  $clock_iterm disconnect
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $stage_net
+  $clock_iterm connect $stage_net
+}
+
+proc remove_delay_stage {gate} {
+  set stage [lindex [delay_stages $gate] 0]
+  set clock_iterm [$gate findITerm CLK]
+  set net [[$stage findITerm A] getNet]
+  set stage_net [[$stage findITerm Y] getNet]
+  $clock_iterm disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  $clock_iterm connect $net
+}
+
+set before [dict create]
+dict for {gate flops} $gate_flops {
+  set mean [mean_arrival_ps $flops]
+  dict set before $gate $mean
+  set count [expr {int(round(($free_mean - $mean) / 20.0))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    add_delay_stage $gate
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set corrected 0
+dict for {gate flops} $gate_flops {
+  set count [llength [delay_stages $gate]]
+  if {$count == 0} {
+    continue
+  }
+  set mean [mean_arrival_ps $flops]
+  set per_stage [expr {($mean - [dict get $before $gate]) / $count}]
+  set change [expr {int(round(($free_mean - $mean) / max($per_stage, 5.0)))}]
+  for {} {$change > 0} {incr change -1} {
+    add_delay_stage $gate
+    incr corrected
+  }
+  for {} {$change < 0 && [llength [delay_stages $gate]] > 0} {incr change} {
+    remove_delay_stage $gate
+    incr corrected
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+puts "Mean arrival of the flops under each clock gate, pix_clk at the slow corner (ps):"
+set means {}
+dict for {gate flops} $gate_flops {
+  set mean [mean_arrival_ps $flops]
+  lappend means $mean
+  puts [format "  %-56s %5d flops  before %6.1f  after %6.1f  stages %d" [$gate getName] [llength $flops] \
+    [dict get $before $gate] $mean [llength [delay_stages $gate]]]
+}
+utl::info FLW 737 [format "gated means %.1f to %.1f ps against the free tree's %.1f; %d delay stages made, %d added or taken out in the correction" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean_arrival_ps $free_flops] $::delay_index $corrected]
+
 set lead_ps 50.0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set ::dms_tree_nets [free_tree_nets]
 
 # SRAMs whose clock pins the tree step left open
 set srams {}
@@ -90,6 +241,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 733 "[llength $srams] SRAM clocks to hang on [llength $::dms_tree_nets] nets of the pix_clk tree"
 
 # The target is the mean arrival at the window unit's own registers, less the lead.
+measure_taps
 set index 0
 set hung {}
 foreach sram $srams {
@@ -137,6 +289,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # A second choice of tap, with the delay through each SRAM's buffer and wires now measured
+measure_taps
 foreach entry $hung {
   lassign $entry sram buffer mean target
   set tap_net [[$buffer findITerm A] getNet]
@@ -162,8 +315,8 @@ foreach entry $hung {
 
 # Port registers. Sign-off holds the registers on port paths within 5% of the period (50 ps) of
 # the clock's mean arrival at every corner; their spread here, at the slow corner, is reported.
-# Moving the stray ones onto new taps of the free tree was tried in run full-f2 and made the spread
-# and hold worse (runs/ says how), so the tree is left as built.
+# Most of them are on the free tree, and balancing the gated branches onto it above is what keeps
+# the mean close to them.
 proc port_register_clock_pins {} {
   set inputs {}
   foreach port [all_inputs] {
