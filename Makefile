@@ -40,15 +40,31 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/picture.mk
 
-# Every result from the RTL to the GDS, then the whole sign-off run and the project's own checks.
+# Every result from the RTL to the GDS and the ECO stage, then the whole sign-off run, the project's
+# own checks and the hand-off views, side by side. Each keeps its log and exit status in build/signoff.
 # The clock tree limits are the specification's. RECORD=1 renews runs/signoff.csv.
 CLOCK_LATENCY_MAX_NS ?= 0.70
 CLOCK_SKEW_MAX_NS ?= 0.15
-signoff: final
+SIGNOFF_PARTS := signoff-command signoff-checks signoff-handoff
+.PHONY: $(SIGNOFF_PARTS)
+
+signoff: eco
 	mkdir -p build/signoff
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(if $(RECORD),--record) \
-	  2>&1 | tee build/signoff/full.log; echo $${PIPESTATUS[0]} > build/signoff/full.status
-	$(MAKE) check-all CHECKS_STAGE=final CHECKS_SPEF=build/signoff/full/parasitics/SS.spef CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) \
-	  CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) 2>&1 | tee build/signoff/checks.log; echo $${PIPESTATUS[0]} > build/signoff/checks.status
+	rm -f $(foreach part,full checks handoff,build/signoff/$(part).status)
+	-$(MAKE) --no-print-directory -j 3 $(SIGNOFF_PARTS)
 	tail -n 1 build/signoff/full.log
-	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/checks.status)" = 0
+	tail -n 18 build/signoff/checks.log
+	tail -n 3 build/signoff/handoff.log
+	for part in full checks handoff; do test "$$(cat build/signoff/$$part.status)" = 0 || exit 1; done
+
+signoff-command:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(if $(RECORD),--record) \
+	  > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status
+
+signoff-checks:
+	$(MAKE) --no-print-directory check-all CHECKS_STAGE=eco CHECKS_SPEF=$(FLOW_RESULTS)/7_eco.spef \
+	  CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+	  > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status
+
+signoff-handoff:
+	$(MAKE) --no-print-directory handoff check-views-negative > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status

@@ -1,1 +1,72 @@
-# ECO stage on the routed database
+# ECO stage on the routed database, included by the project Makefile after flow.mk
+
+# ECO_HOLD_MARGIN (ps) raises the hold slack that counts as a violation and that hold repair aims for.
+ECO_HOLD_MARGIN ?= 0
+ECO_CORES ?= 8
+ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_HOLD_MARGIN),$(addprefix $(FLOW_ROOT)/,\
+	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc))
+
+ECO_RUN = $(FLOW_ORFS) NUM_CORES=$(ECO_CORES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+
+# Both modes are timed side by side, one thread each, and their logs stay in FLOW_LOGS.
+define eco_modes
+jobs=; for mode in func shift; do \
+  $(ECO_RUN) NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mode.tcl RUN_LOG_NAME_STEM=7_eco_$${mode}_$(1) \
+    ECO_MODE=$$mode ECO_DB=$(2).odb ECO_SPEF=$(2).spef > /dev/null & jobs="$$jobs $$!"; \
+done; \
+for job in $$jobs; do wait $$job || exit 1; done
+endef
+
+ECO_OUTPUTS = odb def gds v sdc spef
+
+# The GDS is streamed as the stock do-gds streams 6_final.gds, with the layer map and .lyt of the
+# platform. The .lyt finds its LEFs relative to the results folder, where 7_eco.def is written.
+ECO_STREAM_VARIABLES = DESIGN_NAME SCRIPTS_DIR UTILS_DIR OBJECTS_DIR KLAYOUT_CMD GDSOAS_FILES WRAPPED_GDSOAS SEAL_GDSOAS \
+	GDS_LAYER_MAP GDS_ALLOW_EMPTY
+
+.PHONY: eco eco-negative
+eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
+
+$(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/7_eco* $(FLOW_LOGS)/7_eco*
+	$(call eco_modes,before,6_final)
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+
+	if grep -q '^ECO unchanged' $(FLOW_LOGS)/7_eco.log; then \
+	  for kind in $(ECO_OUTPUTS); do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done; \
+	else \
+	  set -o pipefail; \
+	  $(call eco_modes,after,7_eco); \
+	  $(FLOW_ORFS) do-klayout_tech do-klayout || exit 1; \
+	  $(FLOW_ORFS) $(addprefix print-,$(ECO_STREAM_VARIABLES)) \
+	    | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p' > $(FLOW_LOGS)/7_eco_stream.env || exit 1; \
+	  set -a && . $(FLOW_LOGS)/7_eco_stream.env && set +a && \
+	  $$SCRIPTS_DIR/klayout.sh -zz -rd design_name=$$DESIGN_NAME \
+	    -rd in_def=$(FLOW_RESULTS)/7_eco.def -rd in_files="$$GDSOAS_FILES $$WRAPPED_GDSOAS" \
+	    -rd seal_file="$$SEAL_GDSOAS" -rd out_file=$(FLOW_RESULTS)/7_eco.gds \
+	    -rd tech_file=$$OBJECTS_DIR/klayout.lyt -rd layer_map=$$GDS_LAYER_MAP \
+	    -r $$UTILS_DIR/def2stream.py 2>&1 | tee $(FLOW_LOGS)/7_eco_gds.log || exit 1; \
+	fi
+
+	@set -o pipefail; \
+	echo "mode stage corner setup_ps hold_ps setup_failing hold_failing slew_failing cap_failing hold_under_flow_margin" \
+	  | cat - $(FLOW_LOGS)/7_eco_*.tsv | column -t | tee $(FLOW_LOGS)/7_eco_summary.log
+	for kind in $(ECO_OUTPUTS); do test -s $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+# The stage must stop on figures that it cannot read rather than pass the database on.
+ECO_NEGATIVE = $(FLOW_BUILD)/tests/eco
+ECO_NEGATIVE_LOGS = $(ECO_NEGATIVE)/logs/asap7/biebrza_dms/base
+
+eco-negative:
+	rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE_LOGS)
+	printf 'func before\tslow\t19.3\t15.8\t0\t0\t0\t0\t0\nfunc before\tfast\t228.3\t3.3\t0\tnone\t0\t0\t925\n' \
+	  > $(ECO_NEGATIVE_LOGS)/7_eco_func_before.tsv
+	printf 'shift before\tslow\t6624.3\t15.8\t0\t0\t0\t0\t0\nshift before\tfast\t6807.6\t3.3\t0\t0\t0\t0\t925\n' \
+	  > $(ECO_NEGATIVE_LOGS)/7_eco_shift_before.tsv
+	if $(ECO_RUN) WORK_HOME=$(ECO_NEGATIVE) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  > $(ECO_NEGATIVE)/eco.log 2>&1; then \
+	  echo "The ECO stage passed figures that it cannot read."; exit 1; \
+	fi
+	grep -q 'FLW-0745.*Cannot read the func figures' $(ECO_NEGATIVE)/eco.log
+	@echo "The ECO stage stopped on unreadable figures as expected."

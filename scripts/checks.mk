@@ -14,10 +14,14 @@ CHECKS_SS_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT R
 	$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(CHECKS_KIT)/lib/NLDM/$(macro).lib)
 
-# Database the design checks read: place, cts or final (the routed database). The clock tree
+# Database the design checks read: place, cts, final (the routed database) or eco (after the ECO stage). The clock tree
 # limits have no default and must be given.
 CHECKS_STAGE ?= final
-ifeq ($(CHECKS_STAGE),final)
+ifeq ($(CHECKS_STAGE),eco)
+CHECKS_DB := $(FLOW_RESULTS)/7_eco.odb
+CHECKS_SDC := $(FLOW_RESULTS)/7_eco.sdc
+CHECKS_STAMP := $(FLOW_STAMPS)/eco.$(ECO_KEY)
+else ifeq ($(CHECKS_STAGE),final)
 CHECKS_DB := $(FLOW_RESULTS)/6_final.odb
 CHECKS_SDC := $(FLOW_RESULTS)/6_final.sdc
 CHECKS_STAMP := $(FLOW_STAMPS)/final.$(FINAL_KEY)
@@ -30,12 +34,12 @@ CHECKS_DB := $(PLACED_ODB)
 CHECKS_SDC := $(FLOW_RESULTS)/3_place.sdc
 CHECKS_STAMP := $(FLOW_STAMPS)/place.$(PLACE_KEY)
 else
-$(error CHECKS_STAGE is $(CHECKS_STAGE), and must be place, cts or final)
+$(error CHECKS_STAGE is $(CHECKS_STAGE), and must be place, cts, final or eco)
 endif
 
 CHECKS_ALL := check-floorplan check-floorplan-negative check-reset-x check-reset-x-negative check-latency check-latency-negative check-slvt \
 	check-slvt-negative check-fanout check-fanout-negative check-scan-shift check-scan-shift-negative \
-	check-clock-tree check-clock-tree-negative
+	check-clock-tree check-clock-tree-negative eco-negative
 
 .PHONY: check-all $(CHECKS_ALL)
 

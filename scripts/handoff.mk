@@ -3,11 +3,12 @@
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
-HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(FLOW_RESULTS)/7_eco.odb
+HANDOFF_GDS ?= $(FLOW_RESULTS)/7_eco.gds
 
-# Without given SPEF files the routed database is extracted here, with the rules that sign-off uses.
-HANDOFF_SPEF_SS ?=
+# The ECO stage's extraction serves both corners, since the kit has one set of RC rules. Without given
+# SPEF files the routed database is extracted here, with the rules that sign-off uses.
+HANDOFF_SPEF_SS ?= $(if $(filter $(FLOW_RESULTS)/7_eco.odb,$(HANDOFF_ODB)),$(FLOW_RESULTS)/7_eco.spef)
 HANDOFF_SPEF_FF ?= $(HANDOFF_SPEF_SS)
 
 # Each session is single-threaded and holds about 2 GB, so two run side by side.
@@ -21,7 +22,7 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_WIDTHS := 512 200 64
 
 # The flow's own database is built first, and any other is taken as it is.
-HANDOFF_AFTER := $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(FLOW_STAMPS)/final.$(FINAL_KEY))
+HANDOFF_AFTER := $(if $(filter $(FLOW_RESULTS)/7_eco.odb,$(HANDOFF_ODB)),$(FLOW_STAMPS)/eco.$(ECO_KEY))
 
 .PHONY: handoff check-views check-views-negative
 

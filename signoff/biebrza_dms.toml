@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/biebrza_dms/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/biebrza_dms/base/6_final.odb"
-gds = "build/flow/results/asap7/biebrza_dms/base/6_final.gds"
+odb = "build/flow/results/asap7/biebrza_dms/base/7_eco.odb"
+gds = "build/flow/results/asap7/biebrza_dms/base/7_eco.gds"
 
 [[mode]]
 name = "func"
