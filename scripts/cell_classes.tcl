@@ -4,32 +4,15 @@
 read_db $::env(CLASSES_DB)
 set block [ord::get_db_block]
 
+source [file join [file dirname [file normalize [info script]]] clock_network.tcl]
+
 # clock network: repeaters reached from the clock ports through buffers, inverters and gates
 set clock_cells [dict create]
 foreach clock {pix_clk fab_clk} {
-  set nets [list [[$block findBTerm $clock] getNet]]
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
-        continue
-      }
-      if {![string match ICG* $master]} {
-        dict set clock_cells [$inst getName] 1
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
-          dict set seen [$next getId] 1
-          lappend nets $next
-        }
-      }
+  foreach load [clock_network_loads [[$block findBTerm $clock] getNet]] {
+    set inst [[lindex $load 0] getInst]
+    if {[clock_repeater [[$inst getMaster] getName]]} {
+      dict set clock_cells [$inst getName] 1
     }
   }
 }

@@ -16,6 +16,8 @@ foreach file [list $::env(CHECK_DB) $::env(CHECK_SDC) {*}$::env(CHECK_LIBS)] {
     finish 0 "$file is missing"
   }
 }
+source [file join [file dirname [file normalize [info script]]] clock_network.tcl]
+
 set clocks {pix_clk fab_clk}
 set latency_limit $::env(CLOCK_LATENCY_MAX_NS)
 set skew_limit $::env(CLOCK_SKEW_MAX_NS)
@@ -38,32 +40,12 @@ foreach clock $clocks {
   }
   set repeaters 0
   set direct 0
-  set nets [list [$port getNet]]
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set repeater [regexp {^(BUF|INV|CKINV|HB|CLKBUF)} $master]
-      if {$repeater} {
-        incr repeaters
-      } elseif {$net eq [$port getNet]} {
-        incr direct
-      }
-      if {!$repeater && ![string match ICG* $master]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
-          dict set seen [$next getId] 1
-          lappend nets $next
-        }
-      }
+  foreach load [clock_network_loads [$port getNet]] {
+    lassign $load iterm net
+    if {[clock_repeater [[[$iterm getInst] getMaster] getName]]} {
+      incr repeaters
+    } elseif {$net eq [$port getNet]} {
+      incr direct
     }
   }
   puts "$clock: $repeaters buffers and inverters in the network, $direct sinks on the port's own net"
