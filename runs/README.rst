@@ -121,3 +121,25 @@ macros over the core.
      - 113,385
      - 16,993
      - ``06_full_flow_second.rst``
+   * - grid-g1
+     - 6ef3bdb
+     - grid rebuilt on ``full-f2``'s tree database (``flow/grid_drop.tcl``)
+     -
+     -
+     -
+     -
+     - V6 66 nm, V8 58 nm apart
+     -
+     -
+     - ``07_power_grid.rst``
+   * - cts-t3
+     - b80ea22
+     - clock tree and repair on ``full-f2``'s placement, gates cloned and delayed
+     - +0.48 (flow)
+     -
+     - met (flow, 15 ps margin)
+     - not run
+     - not run
+     - 3,044 hold buffers
+     -
+     - ``08_clock_tree_balance.rst``
