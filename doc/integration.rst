@@ -321,11 +321,10 @@ Leakage is 1.6 mW of the total. At 0.63 V the total is about 192 mA on each
 rail.
 
 VDD and VSS are brought out as the vertical M9 straps of the block's grid,
-1.2 um wide, running over the whole core height (y = 2.15 to 196.57 um in run
-``full-f2``). The straps of the two nets alternate, and their pitch is given in
-the specification's section "Power grid". The current grid has a pitch of 5.4 um
-for each net. Run ``full-f2`` had 27 straps of each net at 10.8 um, with VSS at
-x = 4.86 + 10.8 k um and VDD at x = 8.06 + 10.8 k um (k = 0 to 26, centres).
+1.2 um wide, running over the whole core height. The straps of the two nets
+alternate at a pitch of 5.4 um for each net, derived in the specification's
+section "Power grid". Run ``full-f3`` has 54 straps of each net, with VSS at
+x = 4.86 + 5.4 k um and VDD at x = 7.56 + 5.4 k um (k = 0 to 53, centres).
 The top-level grid must connect to every strap.
 
 The block's static IR-drop limit is 3% of 0.63 V on each rail, with 5 mW for

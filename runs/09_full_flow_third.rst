@@ -100,3 +100,74 @@ time but not its result::
 The flow's own drop estimate in the final report (OpenROAD's
 ``analyze_power_grid`` with the flow's power) read 1.77% on VDD and 1.82% on
 VSS, against 3.45% and 4.74% in ``full-f2``.
+
+ECO stage
+---------
+
+The ECO stage timed both modes at SS and FF on the final database's
+extraction and found work to do::
+
+    mode  stage   corner  setup_ps  hold_ps  setup_failing  hold_failing  slew_failing
+    func  before  slow    -7.7      -3.9     31             1             67
+    func  before  fast    224.0     -2.2     0              4             67
+    shift before  slow    6620.0    -3.9     0              1             67
+    shift before  fast    6799.0    -2.2     0              4             67
+    ECO repairs: 31 setup in func at slow, 1 hold in func at slow, 67 slew in func at slow, 4 hold in func at fast, ...
+
+The setup misses are the input unit's port paths (``u_input.raw_tready``
+-7.67 ps, ``u_input.queue[0][6]`` -7.42 ps), whose budgets count from the
+mean clock arrival at the port registers; the hold misses are one scan input
+in the scorer (``u_scorer.s5_chroma[224]/SI``, -3.9 ps) and four conversion
+registers at FF (-2.2 ps at worst). We stopped the stage before its repair.
+Its trial on run ``full-f2``'s database had shown that the detailed route after
+an ECO redoes pin access and the first pass over the whole design, which here
+would take about two hours, more than was left of the session. Sign-off was
+therefore run on the final database before the ECO stage (next section), and
+``make signoff`` has not run to its end on this run.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run`` ran with the project's configuration and ``[files]`` pointed
+at ``6_final.odb`` and ``6_final.gds`` (``-j 8``, 47 minutes), and
+``make check-all`` on the same database beside it. The lines that decide::
+
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 69.228 ps (at most 60), u_candidate_store.u_cand_d45.g_centre.g_copy[0].centre[24]$_DFF_P_/CLK; 2 of 19696 pins over
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/SS: 67 pins over; worst u_est_v.u_gate_output.u_cell/SE 0.3664 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.007775 ns (at least 0), raw_tvalid to u_input.raw_tready$_SDFF_PP0_/D; 31 of 40873 endpoints miss
+            fail hold/func/SS: -0.003932 ns (at least 0), ... to u_scorer.s5_chroma[224]$_DFF_P_/SI; 1 of 40873 endpoints miss
+            fail hold/func/FF: -0.00217 ns (at least 0), ... to u_conv_d135.lightness_6[0]$_DFF_P_/D; 4 of 40873 endpoints miss
+    check-clock-tree             FAIL    (pix_clk skew 0.162 ns over 0.150 ns)
+
+The equivalence and scan checks accept the cloned clock gates (equivalence
+was also run on the trial tree beforehand), and the shift simulation passes
+through all 28 chains.
+
+============================  ======================  ======================
+Figure                        ``full-f2``             ``full-f3``
+============================  ======================  ======================
+static drop VDD / VSS         1.99% / 3.84%           1.97% / 1.98%
+V6 cut spacing                34 nm, 3,946 markers    66 nm
+port registers over 50 ps     117 (77.6 ps)           0 (31.5 ps)
+clock tree skew, check        0.239 ns                0.162 ns
+SRAM clock lead               47.6 to 64.8 ps         54.0 to 89.8 ps
+setup, SS                     +19.3 ps                -7.8 ps
+hold, FF                      +3.3 ps                 -2.2 ps
+SE pin slew                   met                     67 pins at 0.366 ns
+hold buffers                  16,084                  14,762
+detailed route                92 min                  118 min
+============================  ======================  ======================
+
+The new misses come with the clock tree. The 29 gate clones added SE loads
+to the scan enable's net after placement's design repair, and the repair at
+global routing did not reach the 0.32 ns limit with extraction. The input
+unit's port paths count from the mean arrival at the port registers, which
+fell from 507.5 to 480.3 ps at SS with the balanced tree, so their budgets
+tightened. Both are for the ECO stage, which could not finish here.
