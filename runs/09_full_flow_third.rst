@@ -146,6 +146,13 @@ at ``6_final.odb`` and ``6_final.gds`` (``-j 8``, 47 minutes), and
             fail hold/func/FF: -0.00217 ns (at least 0), ... to u_conv_d135.lightness_6[0]$_DFF_P_/D; 4 of 40873 endpoints miss
     check-clock-tree             FAIL    (pix_clk skew 0.162 ns over 0.150 ns)
 
+The run's verdict was ``SIGNOFF FAIL full-f3 (not signed off): 25 passed;
+failed: slack, clocks, electrical, record``. DRC passed (no marker beyond a
+stock block's on 120 of 600 windows), as did routing, mutants (29 of 30 and
+20 of 20), power (121.2 mW) and the goals. The record check failed only
+because the configuration's copy carries the name ``full-f3``, for which
+``runs/signoff.csv`` has no row; ``runs/signoff.csv`` was not renewed.
+
 The equivalence and scan checks accept the cloned clock gates (equivalence
 was also run on the trial tree beforehand), and the shift simulation passes
 through all 28 chains.

@@ -143,3 +143,14 @@ macros over the core.
      - 3,044 hold buffers
      -
      - ``08_clock_tree_balance.rst``
+   * - full-f3
+     - b80ea22
+     - GDS; ``signoff run`` on the final database, ECO stage stopped
+     - -7.8 (signoff, SS)
+     - -106.8 (signoff, SS)
+     - -2.2 (signoff, FF)
+     - 0
+     - 0 router violations, DRC clean
+     - 112,394
+     - 16,790
+     - ``09_full_flow_third.rst``
