@@ -6,8 +6,25 @@
 # goal's prerequisites in order and waits there for a free job slot, so with shared slots the flow
 # started only once the last function check had. The third slot runs the floorplan check beside
 # the early sign-off.
+CI_FLOW_BUILD := $(FLOW_ROOT)/build/ci-flow
+
 ci:
-	$(MAKE) -j 3 ci-test ci-flow
+	$(MAKE) -j 3 ci-test ci-flow FLOW_BUILD=$(CI_FLOW_BUILD)
+
+ifneq ($(FLOW_BUILD),$(CI_FLOW_BUILD))
+
+# CI builds in a folder of its own, so that a local run leaves the flow's databases alone.
+ci-test ci-flow ci-legalise ci-check-floorplan ci-early:
+	$(MAKE) $@ FLOW_BUILD=$(CI_FLOW_BUILD)
+
+else
+
+# Global placement in CI is neither timing nor routability driven, and took under 3 minutes where
+# the flow's takes 10 to 12. The stage keys leave these settings out, so they are given only to
+# CI's own folder. The synthesis buffers stay in, and through their trees the floorplan check's
+# trace from every scan enable to its port takes 5 minutes instead of 30 seconds. Removing them
+# beforehand did not help, because the port buffer then drives every enable on one net.
+FLOW_ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci-test:
 	$(MAKE) -j 1 test check-floorplan-negative
@@ -32,4 +49,6 @@ ci-check-floorplan: $(FLOW_STAMPS)/place-legal.$(CI_LEGAL_KEY)
 	  CHECK_DB=$(CI_LEGAL_ODB)
 
 ci-early: $(FLOW_STAMPS)/place-legal.$(CI_LEGAL_KEY)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_LEGAL_ODB) --out build/signoff/early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_LEGAL_ODB) --out $(FLOW_BUILD)/signoff/early
+
+endif
