@@ -389,7 +389,8 @@ fabric tree stays inside the bus span. The SRAM clock pins are hung on the
 register tree after the tree is built, about 50 ps ahead of the mean arrival at
 their own window's registers, because the SRAM views ask 50 ps of hold at every
 corner. At SS with the layout's parasitics each tree must meet these limits at
-the register clock pins:
+the register clock pins. They are on nominal arrivals, because the timing checks
+apply the 5% OCV derate on top:
 
 ========================  ========  ==================================================
 Figure                    Limit     Reason

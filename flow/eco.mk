@@ -1,14 +1,30 @@
 # ECO stage on the routed database, included by the project Makefile after flow.mk
 
-# ECO_HOLD_MARGIN (ps) raises the hold slack that counts as a violation and that hold repair aims for.
-ECO_HOLD_MARGIN ?= 0
-ECO_CORES ?= 8
-ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_HOLD_MARGIN),$(addprefix $(FLOW_ROOT)/,\
-	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc))
+# Slack margins (ps) under which an endpoint counts as a violation and that repair aims for. The flow
+# and sign-off agree to 0.1 ps on the same extraction, and the margins cover the nets that the stage
+# routes again.
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 3
 
-ECO_RUN = $(FLOW_ORFS) NUM_CORES=$(ECO_CORES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+# Sign-off judges the clock slew at the register clock pins at TT only.
+ECO_CLOCK_SLEW_CORNER = typ
+ECO_CLOCK_SLEW_PS = 60
 
-# Both modes are timed side by side, one thread each, and their logs stay in FLOW_LOGS.
+# The wiring step (a buffer for a slew, a clock pin moved off a long net, routed incrementally) is
+# off. On run full-f3 the detailed router stopped in each of three tries with DRT-1231 on a pin that
+# no change touched, after 400 to 600 violations in its first pass (runs/10_eco_stage.rst).
+ECO_WIRING ?= 0
+
+# Detailed routing holds about 43 GB on 12 threads.
+ECO_CORES ?= 12
+ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING),$(addprefix $(FLOW_ROOT)/,\
+	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl constraints/func.sdc constraints/shift.sdc))
+
+# The flow times two corners. The stage adds TT, where sign-off judges the clock slew.
+ECO_RUN = $(FLOW_ORFS) NUM_CORES=$(ECO_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_WIRING=$(ECO_WIRING) \
+	ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+
 define eco_modes
 jobs=; for mode in func shift; do \
   $(ECO_RUN) NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mode.tcl RUN_LOG_NAME_STEM=7_eco_$${mode}_$(1) \
@@ -49,7 +65,7 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	fi
 
 	@set -o pipefail; \
-	echo "mode stage corner setup_ps hold_ps setup_failing hold_failing slew_failing cap_failing hold_under_flow_margin" \
+	echo "mode stage corner setup_ps hold_ps setup_failing hold_failing slew_failing cap_failing hold_under_flow_margin clock_slew_failing" \
 	  | cat - $(FLOW_LOGS)/7_eco_*.tsv | column -t | tee $(FLOW_LOGS)/7_eco_summary.log
 	for kind in $(ECO_OUTPUTS); do test -s $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done
 	mkdir -p $(FLOW_STAMPS) && touch $@
@@ -60,9 +76,9 @@ ECO_NEGATIVE_LOGS = $(ECO_NEGATIVE)/logs/asap7/biebrza_dms/base
 
 eco-negative:
 	rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE_LOGS)
-	printf 'func before\tslow\t19.3\t15.8\t0\t0\t0\t0\t0\nfunc before\tfast\t228.3\t3.3\t0\tnone\t0\t0\t925\n' \
+	printf 'func before\tslow\t19.3\t15.8\t0\t0\t0\t0\t0\t-\nfunc before\ttyp\t150.2\t9.1\t0\t0\t0\t0\t12\t0\nfunc before\tfast\t228.3\t3.3\t0\tnone\t0\t0\t925\t-\n' \
 	  > $(ECO_NEGATIVE_LOGS)/7_eco_func_before.tsv
-	printf 'shift before\tslow\t6624.3\t15.8\t0\t0\t0\t0\t0\nshift before\tfast\t6807.6\t3.3\t0\t0\t0\t0\t925\n' \
+	printf 'shift before\tslow\t6624.3\t15.8\t0\t0\t0\t0\t0\t-\nshift before\ttyp\t6750.0\t9.1\t0\t0\t0\t0\t12\t0\nshift before\tfast\t6807.6\t3.3\t0\t0\t0\t0\t925\t-\n' \
 	  > $(ECO_NEGATIVE_LOGS)/7_eco_shift_before.tsv
 	if $(ECO_RUN) WORK_HOME=$(ECO_NEGATIVE) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  > $(ECO_NEGATIVE)/eco.log 2>&1; then \

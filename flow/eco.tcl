@@ -1,10 +1,10 @@
-# ECO on the routed database: repair what the mode sessions found, then route the changes incrementally
+# ECO on the routed database: threshold swaps first, then what only new wiring mends, routed incrementally
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(DMS_ROOT)/flow/eco_timing.tcl
+source $::env(DMS_ROOT)/flow/eco_swap.tcl
 
-# violations on sign-off terms, from both modes at both corners
-set hold_limit $::env(ECO_HOLD_MARGIN)
+# violations on sign-off terms, from both modes at every corner
 set violations {}
 foreach mode {func shift} {
   set stream [open $::env(LOG_DIR)/7_eco_${mode}_before.tsv]
@@ -15,143 +15,222 @@ foreach mode {func shift} {
   }
   foreach row $rows {
     set fields [split $row \t]
-    if {[llength $fields] != 9} {
+    if {[llength $fields] != 10} {
       utl::error FLW 744 "Cannot read the $mode figures: $row"
     }
-    lassign [lrange $fields 2 end] setup hold setup_failing hold_failing slew_failing cap_failing
-    foreach {kind count} [list setup $setup_failing hold $hold_failing slew $slew_failing capacitance $cap_failing] {
+    set corner [lindex $fields 1]
+    lassign [lrange $fields 4 end] setup_failing hold_failing slew_failing cap_failing flow_hold clock_slew_failing
+    set counts [list setup $setup_failing hold $hold_failing slew $slew_failing capacitance $cap_failing]
+    if {$corner eq $::env(ECO_CLOCK_SLEW_CORNER)} {
+      lappend counts "clock slew" $clock_slew_failing
+    } elseif {$clock_slew_failing ne "-"} {
+      utl::error FLW 745 "Cannot read the $mode figures: $row"
+    }
+    foreach {kind count} $counts {
       if {![string is integer -strict $count]} {
         utl::error FLW 745 "Cannot read the $mode figures: $row"
       }
       if {$count > 0} {
-        lappend violations "$count $kind in $mode at [lindex $fields 1]"
+        lappend violations "$count $kind in $mode at $corner"
       }
     }
   }
 }
 
 if {[llength $violations] == 0} {
-  puts "ECO unchanged: no setup, slew or capacitance violation and no hold slack under $hold_limit ps in either mode."
+  puts "ECO unchanged: no slack under the margins, no slew, capacitance or clock slew violation in either mode."
   exit
 }
 puts "ECO repairs: [join $violations {, }]"
 
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+# The flow's SDC keeps the port budgets of the tree as it was built, so the stage times the design
+# with the functional mode's own constraints, as sign-off does. Shift mode shares its hold paths and
+# clock tree and has ten times the period, so one session serves both modes.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 eco_read_parasitics $::env(RESULTS_DIR)/6_final.spef
-eco_figures "flow before" $hold_limit $::env(LOG_DIR)/7_eco_flow_before.tsv
+set ::clock_tree_built 1
+read_sdc $::env(DMS_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+eco_figures "func before" $::env(LOG_DIR)/7_eco_repair_before.tsv
 
-remove_fillers
+# Threshold swaps keep every shape, so they come first and need no routing.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set corners $::env(CORNERS)
+set setup_swaps [eco_swap_setup slow $corners $setup_margin [expr {$hold_margin + 5}]]
+set hold_swaps [eco_swap_hold $corners $hold_margin slow [expr {$setup_margin + 10}]]
+set slew_swaps [eco_swap_slew]
+puts "ECO threshold swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
+eco_figures "func swapped" $::env(LOG_DIR)/7_eco_repair_swapped.tsv
+
+# what the swaps leave needs new wiring
+set clock_pins [eco_clock_slew_violators $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK_SLEW_PS)]
+set slew_pins [eco_slew_violators]
+set setup_ends 0
+set hold_ends 0
+foreach corner $corners {
+  incr setup_ends [eco_failing max $corner $setup_margin]
+  incr hold_ends [eco_failing min $corner $hold_margin]
+}
+set cap_pins [sta::max_capacitance_violation_count]
+puts "ECO left after swaps: [llength $clock_pins] clock pins over the clock slew limit, [llength $slew_pins] slew\
+  and $cap_pins capacitance violators, $setup_ends setup and $hold_ends hold endpoints under the margins"
+set routed [expr {[llength $clock_pins] + [llength $slew_pins] + $cap_pins + $setup_ends + $hold_ends > 0}]
+if {$routed && !$::env(ECO_WIRING)} {
+  puts "ECO wiring step off: what the swaps leave stays for sign-off to report."
+  set routed 0
+}
+
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair works on the flow's constraints, which time the shift paths at the functional clocks, so
-# one session serves both modes. Buffer removal, pin swaps and gate cloning are left out because
-# they rewire nets of cells that stay in place, which the list of touched nets below would miss.
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_limit -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend added $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+set markers 0
+if {$routed} {
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-if {[dict size $masters] + [llength $added] != [llength [$block getInsts]]} {
-  utl::error FLW 746 "Repair removed cells, which this stage does not reroute."
-}
-puts "ECO cells added [llength $added], resized [llength $resized]"
 
-# legalise only the new and resized cells
-set changed [concat $added $resized]
-set moving {}
-foreach inst $changed {
-  dict set moving [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Buffer removal, pin swaps and gate cloning are left out because they rewire nets of cells
+  # that stay in place, which the list of touched nets below would miss.
+  puts "ECO repair barred from [eco_use_twinned_masters] library cells without a placed twin in every pin access pattern"
+  global_route -start_incremental
+  set touched [eco_move_clock_pins $clock_pins]
+  if {[llength $slew_pins] + $cap_pins > 0} {
+    repair_design -slew_margin 0
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  if {$setup_ends > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  if {$hold_ends > 0} {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
 
-# rip up the nets on changed cells
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
     }
   }
-}
-set ripped 0
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
+  if {[dict size $masters] + [llength $added] != [llength [$block getInsts]]} {
+    utl::error FLW 746 "Repair removed cells, which this stage does not reroute."
   }
-}
-puts "ECO nets rerouted [dict size $nets], of them with wires removed $ripped"
-global_route -end_incremental
+  puts "ECO cells added [llength $added], resized [llength $resized]"
 
-# detailed route with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-
-# The router can stop with DRT-1231 (a pin without an access point) on nets that were not touched.
-# Those nets are ripped up as well and the route is run once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+  # legalise only the new and resized cells
+  set changed [concat $added $resized]
+  set moving {}
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
   }
-  puts "ECO detailed route stopped: $message"
-  set stuck 0
-  foreach word [regexp -all -inline {[^\s,]+} $message] {
-    set iterm [$block findITerm $word]
-    if {$iterm eq "NULL"} {
-      continue
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # rip up the nets on changed cells and the nets of moved clock pins
+  set nets {}
+  foreach net $touched {
+    dict set nets [$net getName] $net
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set ripped 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr stuck
+      incr ripped
     }
   }
-  if {$stuck == 0} {
-    error "No net found in the DRT-1231 message: $message"
-  }
-  detailed_route {*}$route_args
-}
-set markers [drt::detailed_route_num_drvs]
-puts "ECO router violations $markers"
-if {![design_is_routed]} {
-  utl::error FLW 747 "The ECO left unrouted nets."
-}
+  puts "ECO nets rerouted [dict size $nets], of them with wires removed $ripped"
+  global_route -end_incremental
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
+  # detailed route with the flow's settings
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  lappend route_args -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+  # Moved pins keep their access points, and new or resized cells copy theirs from a twin.
+  set without_access {}
+  foreach inst $changed {
+    if {![eco_copy_pin_access $inst]} {
+      lappend without_access [$inst getName]
+    }
+  }
+  if {[llength $without_access] == 0} {
+    lappend route_args -no_pin_access
+  } else {
+    puts "ECO cells without a placed twin, so pin access runs: [join $without_access {, }]"
+  }
+
+  set swapped [eco_swaps_undo $resized]
+  puts "ECO threshold swaps held back for the router: [dict size $swapped]"
+
+  # The router can stop with DRT-1231 (a pin without an access point) on nets that were not touched.
+  # The pins are read from the log, their nets are ripped up as well, and the route is run once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set stuck 0
+    foreach {line name} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $name]
+      }
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stuck
+      }
+    }
+    puts "ECO detailed route stopped on [expr {[llength $pins] / 2}] pins without access; $stuck nets ripped up"
+    if {$stuck == 0} {
+      error "No net found for the pins of the DRT-1231 message."
+    }
+    detailed_route {*}[lsearch -all -inline -not -exact $route_args -no_pin_access]
+  }
+  set markers [drt::detailed_route_num_drvs]
+  puts "ECO router violations $markers"
+  eco_swaps_redo $swapped
+  if {![design_is_routed]} {
+    utl::error FLW 747 "The ECO left unrouted nets."
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+} else {
+  puts "ECO routes nothing: the threshold swaps keep every shape."
+}
 check_placement
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
@@ -166,7 +245,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/7_eco.spef
 eco_read_parasitics $::env(RESULTS_DIR)/7_eco.spef
-eco_figures "flow after" $hold_limit $::env(LOG_DIR)/7_eco_flow_after.tsv
+eco_figures "func routed" $::env(LOG_DIR)/7_eco_repair_after.tsv
 
 if {$markers > 0} {
   utl::error FLW 748 "The ECO route left $markers violations."

@@ -33,7 +33,6 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
 }
 
-eco_figures "$mode [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]" $::env(ECO_HOLD_MARGIN) \
-  $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).tsv
+eco_figures "$mode [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]" $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).tsv
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end

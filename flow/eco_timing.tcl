@@ -9,36 +9,70 @@ proc eco_read_parasitics {spef} {
   }
 }
 
+# worst slack (ps) of the paths that the search options select, or an empty string without any
+proc eco_worst_slack {side corner args} {
+  set worst ""
+  foreach end [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc eco_worst {side corner} {
-  set ends [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
+  set worst [eco_worst_slack $side $corner]
+  if {$worst eq ""} {
     utl::error FLW 742 "No $side paths at the $corner corner."
   }
-  set worst [[lindex $ends 0] slack]
-  foreach end $ends {
-    set worst [expr {min($worst, [$end slack])}]
-  }
-  return [expr {$worst * 1e12}]
+  return $worst
 }
 
-# endpoints under a slack in ps
-proc eco_failing {side corner margin} {
-  set ends [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+# The search takes its slack limit in the library's unit (ps) and reports slack in seconds.
+proc eco_failing_ends {side corner margin} {
+  return [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $margin]
-  return [llength $ends]
 }
 
-# One row a corner: worst setup and hold (ps), endpoints under the setup and hold limits, pins over
-# their slew and capacitance limits, and hold endpoints under the flow's own margin. The timer counts
-# slew and capacitance violators over both corners at once, so both rows carry the same figure.
-proc eco_figures {label hold_limit file} {
+proc eco_failing {side corner margin} {
+  return [llength [eco_failing_ends $side $corner $margin]]
+}
+
+# register clock pins over a slew limit (ps) at one corner
+proc eco_clock_slew_violators {corner limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      utl::error FLW 749 "Cannot read the slew of [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# One row a corner: worst setup and hold (ps), endpoints under the setup and hold margins, pins over
+# their slew and capacitance limits, hold endpoints under the flow's own margin, and register clock
+# pins over the clock slew limit. The timer counts slew and capacitance violators over all corners at
+# once, so every row carries the same figure. Sign-off judges the clock slew at one corner only, and
+# the other rows carry a dash there.
+proc eco_figures {label file} {
   set stream [open $file w]
   foreach corner $::env(CORNERS) {
+    set clock_slew -
+    if {$corner eq $::env(ECO_CLOCK_SLEW_CORNER)} {
+      set clock_slew [llength [eco_clock_slew_violators $corner $::env(ECO_CLOCK_SLEW_PS)]]
+    }
     set row [list $label $corner \
       [format %.1f [eco_worst max $corner]] [format %.1f [eco_worst min $corner]] \
-      [eco_failing max $corner 0] [eco_failing min $corner $hold_limit] \
+      [eco_failing max $corner $::env(ECO_SETUP_MARGIN)] [eco_failing min $corner $::env(ECO_HOLD_MARGIN)] \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-      [eco_failing min $corner $::env(HOLD_SLACK_MARGIN)]]
+      [eco_failing min $corner $::env(HOLD_SLACK_MARGIN)] $clock_slew]
     puts "ECO figures [join $row { }]"
     puts $stream [join $row \t]
   }

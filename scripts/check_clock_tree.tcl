@@ -85,24 +85,23 @@ foreach inst [$block getInsts] {
   }
 }
 set to_ns [expr {[sta::unit_scale time] * 1e9}]
-set failures {}
-puts [format "%-8s %8s %12s %12s %10s" clock sinks "min (ns)" "max (ns)" "skew (ns)"]
-foreach clock $clocks {
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    finish 0 "$clock is not a clock of $::env(CHECK_SDC)"
-  }
+
+# earliest and latest arrival (ns) over the flop clock pins of one clock
+proc clock_spread {clock macro_masters to_ns} {
   set pins [all_registers -clock $clock -clock_pins]
   if {[llength $pins] == 0} {
     finish 0 "$clock reaches no register clock pin"
   }
   set earliest ""
   set latest ""
+  set flops 0
   set macro_arrivals {}
   foreach pin $pins {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
       lappend macro_arrivals [format %.3f [expr {[get_property $pin arrival_max_rise] * $to_ns}]]
       continue
     }
+    incr flops
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {
@@ -117,12 +116,32 @@ foreach clock $clocks {
       set latest_pin [get_full_name $pin]
     }
   }
-  set earliest [expr {$earliest * $to_ns}]
-  set latest [expr {$latest * $to_ns}]
+  return [list $flops [expr {$earliest * $to_ns}] $earliest_pin [expr {$latest * $to_ns}] $latest_pin $macro_arrivals]
+}
+
+foreach clock $clocks {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    finish 0 "$clock is not a clock of $::env(CHECK_SDC)"
+  }
+}
+
+# The limits are on nominal arrivals. The SDC's OCV derates widen the spread by 5% of each
+# insertion delay on either side, and the timing checks apply them on top, so they are shown only.
+set derated {}
+foreach clock $clocks {
+  lassign [clock_spread $clock $macro_masters $to_ns] flops earliest earliest_pin latest latest_pin
+  dict set derated $clock [format "%.3f to %.3f ns (%.3f)" $earliest $latest [expr {$latest - $earliest}]]
+}
+unset_timing_derate
+
+set failures {}
+puts [format "%-8s %8s %12s %12s %10s" clock sinks "min (ns)" "max (ns)" "skew (ns)"]
+foreach clock $clocks {
+  lassign [clock_spread $clock $macro_masters $to_ns] flops earliest earliest_pin latest latest_pin macro_arrivals
   set skew [expr {$latest - $earliest}]
-  puts [format "%-8s %8d %12.3f %12.3f %10.3f" $clock [expr {[llength $pins] - [llength $macro_arrivals]}] \
-    $earliest $latest $skew]
+  puts [format "%-8s %8d %12.3f %12.3f %10.3f" $clock $flops $earliest $latest $skew]
   puts "  earliest $earliest_pin, latest $latest_pin"
+  puts "  with the SDC's OCV derates, not judged: [dict get $derated $clock]"
   if {[llength $macro_arrivals] > 0} {
     puts "  SRAM clock pins, not judged: latest arrivals [join [lsort -real $macro_arrivals] {, }] ns"
   }
@@ -133,7 +152,7 @@ foreach clock $clocks {
     lappend failures [format "%s skew %.3f ns over %.3f ns" $clock $skew $skew_limit]
   }
 }
-puts "Arrivals of rising edges at every flop clock pin, with propagated clocks and the $parasitics."
+puts "Nominal arrivals of rising edges at every flop clock pin, with propagated clocks and the $parasitics."
 puts "Not checked: SRAM clock pins, clock slew, skew between launch and capture pairs (report_clock_skew)."
 foreach failure [lrange $failures 0 end-1] {
   puts "FAIL $failure"
