@@ -9,8 +9,9 @@ north edge through two register stages. No signal crosses between the domains.
 The die carries two instances. The interface specification defines the ports
 cycle by cycle, and the specification defines the arithmetic.
 
-Figures marked with a run come from that run and will be replaced by those of
-the release run. Run ``full-f2`` is the latest complete run.
+Figures marked with a run come from that run. The release run is ``eco-e6``,
+which is run ``full-f3`` after its ECO stage, judged by ``make signoff`` at the
+release 1.0 commit. Figures still marked ``full-f2`` come from the run before.
 
 Two instances and their stripes
 -------------------------------
@@ -164,25 +165,24 @@ insertion delay below, so that the block's registers are clocked, on average,
 together with the registers of the sensor front end, the tone block and the
 fabric. The port budgets count from this mean arrival. Each figure is the mean
 over the registers of the midpoint between early and late arrival, from the
-sign-off run of ``full-f2``. The last column gives the largest distance of a
+sign-off of run ``eco-e6``. The last column gives the largest distance of a
 port register from that mean.
 
 =======  ======  =================  ======================  ===================
 Clock    Corner  Mean arrival (ns)  Registers (ns)          Port registers (ps)
 =======  ======  =================  ======================  ===================
-pix_clk  SS      0.508              0.386 to 0.625          77.6
-pix_clk  TT      0.380                                      66.3
-pix_clk  FF      0.309                                      59.7
-fab_clk  SS      0.178              0.159 to 0.197          6.9
-fab_clk  TT      0.130                                      6.8
-fab_clk  FF      0.105                                      7.1
+pix_clk  SS      0.480              0.429 to 0.542          31.5
+pix_clk  TT      0.358                                      33.4
+pix_clk  FF      0.290                                      34.0
+fab_clk  SS      0.181              0.171 to 0.191          6.0
+fab_clk  TT      0.132                                      6.1
+fab_clk  FF      0.106                                      6.5
 =======  ======  =================  ======================  ===================
 
 The range over all registers was measured at SS only, by the clock tree check
-on the extracted parasitics. The port registers of pix_clk stray more than
-the 50 ps that sign-off allows, so this is an open item of the block, and the
-worst of them is the output unit's FIFO count. The arrivals are the same in
-shift mode.
+on nominal arrivals and the extracted parasitics. Every port register lies
+within the 50 ps that sign-off allows, and the worst of them is the output
+unit's ``rgb_tdata[35]`` register. The arrivals are the same in shift mode.
 
 Port budgets
 ------------
@@ -301,7 +301,7 @@ row end after the frame start.
 Power
 -----
 
-The sign-off power of run ``full-f2`` is taken at SS on the activity of the
+The sign-off power of run ``eco-e6`` is taken at SS on the activity of the
 testbench's workload run, averaged over its whole 11,162 ns. This includes the
 first 2,678 cycles, in which no pixel has left yet, and the drain after the
 last input row, so it is an average over filling, full rate and draining rather
@@ -310,11 +310,11 @@ than a full-rate figure.
 =========================  ==========
 Group                      Power (mW)
 =========================  ==========
-clock network              25.3
+clock network              25.6
 registers                  29.0
-combinational logic        16.5
+combinational logic        16.4
 SRAM macros                50.3
-total                      121.1
+total                      121.2
 =========================  ==========
 
 Leakage is 1.6 mW of the total. At 0.63 V the total is about 192 mA on each

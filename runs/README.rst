@@ -154,3 +154,47 @@ macros over the core.
      - 112,394
      - 16,790
      - ``09_full_flow_third.rst``
+   * - eco-e2
+     - 38d2204 (wiring step on)
+     - ECO stage: swaps, one buffer, two clock pins moved; detailed route stopped
+     - +10.5 (flow, SS, before routing)
+     -
+     - +3.0 (flow, FF, before routing)
+     -
+     - DRT-1231 in the first pass, 612 violations by 70%
+     - 112,395
+     -
+     - ``10_eco_stage.rst``
+   * - eco-e4
+     - 38d2204 (wiring step on)
+     - ECO stage with stored pin access; detailed route stopped at once
+     - +10.5 (flow, SS, before routing)
+     -
+     - +3.0 (flow, FF, before routing)
+     -
+     - DRT-0218 on the swapped cells' nets
+     - 112,396
+     -
+     - ``10_eco_stage.rst``
+   * - eco-e5
+     - 38d2204 (wiring step on)
+     - ECO stage, swaps held back for the router; detailed route stopped
+     - +10.5 (flow, SS, before routing)
+     -
+     - +3.0 (flow, FF, before routing)
+     -
+     - DRT-1231 in the first pass, 584 violations by 70%
+     - 112,396
+     -
+     - ``10_eco_stage.rst``
+   * - eco-e6
+     - 38d2204
+     - ECO stage with threshold swaps only; ``make signoff RECORD=1`` at 9b2d524
+     - +10.4 (signoff, SS)
+     - 0
+     - +3.0 (signoff, FF)
+     - 0
+     - DRC clean; SIGNOFF OPEN (electrical, clocks)
+     - 112,394
+     - 16,790
+     - ``10_eco_stage.rst``
