@@ -69,16 +69,16 @@ keeps the other wires but still visits every window of the die, so its first
 pass takes as long as a full route's (about 36 minutes on 12 threads, 43 GB).
 Three tries on run ``full-f3`` all stopped in that first pass:
 
-=========  =====================================================  =========================================================
-Try        Router set-up                                          Outcome
-=========  =====================================================  =========================================================
-``eco-e2`` the router's own pin access (7.5 minutes), which on a  612 violations by 70% of the die, then
-           routed block treats the existing wires as blockages    ``DRT-1231`` on ``u_scorer.s5_rgb4[126]/SE``
-``eco-e4`` stored pin access, new cells given a placed twin's     ``DRT-0218`` at once: the swapped cells still carried the
-           (same master, orientation and 108 nm offset)           access points of their old masters
-``eco-e5`` as ``eco-e4``, with the swaps held back for the        415 violations by 50% and 584 by 70%, then the same
-           router and put back after it                           ``DRT-1231`` on ``s5_rgb4[126]/SE``
-=========  =====================================================  =========================================================
+==========  =====================================================  =========================================================
+Try         Router set-up                                          Outcome
+==========  =====================================================  =========================================================
+``eco-e2``  the router's own pin access (7.5 minutes), which on a  612 violations by 70% of the die, then
+            routed block treats the existing wires as blockages    ``DRT-1231`` on ``u_scorer.s5_rgb4[126]/SE``
+``eco-e4``  stored pin access, new cells given a placed twin's     ``DRT-0218`` at once: the swapped cells still carried the
+            (same master, orientation and 108 nm offset)           access points of their old masters
+``eco-e5``  as ``eco-e4``, with the swaps held back for the        415 violations by 50% and 584 by 70%, then the same
+            router and put back after it                           ``DRT-1231`` on ``s5_rgb4[126]/SE``
+==========  =====================================================  =========================================================
 
 ::
 
