@@ -154,6 +154,17 @@ macros over the core.
      - 112,394
      - 16,790
      - ``09_full_flow_third.rst``
+   * - eco-e1
+     - 38d2204 (repair timed with the flow's SDC)
+     - ECO stage: swaps and wiring step; stopped by hand as detailed routing began
+     - +10.9 (flow SDC, SS), -7.7 with the mode's SDC
+     -
+     - -2.2 (flow, FF, before repair)
+     -
+     - not judged; the repair session saw no setup miss
+     - 112,395
+     -
+     - ``10_eco_stage.rst``
    * - eco-e2
      - 38d2204 (wiring step on)
      - ECO stage: swaps, one buffer, two clock pins moved; detailed route stopped
