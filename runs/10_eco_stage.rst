@@ -161,7 +161,7 @@ What failed or went unchecked
 
 The first try, ``eco-e1``, timed the repair with the flow's own SDC
 (``6_final.sdc``), whose port budgets were set when the tree was built. It saw
-setup met by 10.9 ps, made no setup swap, and was stopped before its detailed
-route. The stage now reads each mode's SDC, as sign-off does. SLVT cells are
+setup met by 10.9 ps, made no setup swap, and was stopped by hand as its
+detailed route began. The stage now reads each mode's SDC, as sign-off does. SLVT cells are
 not in the flow's libraries, so a driver that is already LVT can only be
 buffered.
