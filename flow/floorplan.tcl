@@ -177,15 +177,24 @@ foreach {stage fraction} {1 0.3333 2 0.6667} {
   odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
     [expr {round(($x_low + $fence_width) * $dbu)}] [expr {round(($y_low + $fence_height) * $dbu)}]
   set group [odb::dbGroup_create $region "bus_stage${stage}_registers"]
-  set members [lsort -unique [dict get $stage_registers $stage]]
-  if {[llength $members] != 288 || [lsearch -exact $members ""] >= 0} {
-    utl::error FLW 714 "bus stage $stage has [llength $members] registers behind its ports, expected 288"
-  }
-  foreach inst $members {
-    if {![string match *u_stat_pipe* [$inst getName]]} {
-      utl::error FLW 716 "bus stage $stage register [$inst getName] is outside u_stat_pipe"
+
+  # Members are keyed by name: a handle is a memory address, and a group filled in address order
+  # differs from run to run, and so does every database after it.
+  set members [dict create]
+  foreach inst [dict get $stage_registers $stage] {
+    if {$inst eq ""} {
+      utl::error FLW 717 "a port of bus stage $stage has no register behind it"
     }
-    $group addInst $inst
+    dict set members [$inst getName] $inst
   }
-  utl::info FLW 715 "Fenced [llength $members] registers of bus stage $stage."
+  if {[dict size $members] != 288} {
+    utl::error FLW 714 "bus stage $stage has [dict size $members] registers behind its ports, expected 288"
+  }
+  foreach name [lsort [dict keys $members]] {
+    if {![string match *u_stat_pipe* $name]} {
+      utl::error FLW 716 "bus stage $stage register $name is outside u_stat_pipe"
+    }
+    $group addInst [dict get $members $name]
+  }
+  utl::info FLW 715 "Fenced [dict size $members] registers of bus stage $stage."
 }
