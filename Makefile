@@ -12,6 +12,15 @@ model-check:
 	$(PYTHON) tests/model/check_pattern.py
 	! $(PYTHON) tests/model/check_pattern.py --pattern RGRGRG,GBGBGB,RGRGRG,GBGBGB,RGRGRG,GBGBGB > /dev/null
 
+# two overlapping stripes against one wide image, once good and once a column short
+.PHONY: stripe-check
+stripe-check:
+	$(PYTHON) tests/model/check_stripes.py
+	mkdir -p build/stripe-check
+	! $(PYTHON) tests/model/check_stripes.py --overlap 9 > build/stripe-check/overlap_9.log
+	grep -q '^  36 phases, [1-9][0-9]* with a kept column that differs' build/stripe-check/overlap_9.log
+	@echo "check_stripes rejected a 9-column overlap as expected"
+
 # the committed cases equal what the generator writes now
 cases-check:
 	rm -rf build/cases-check
@@ -30,7 +39,7 @@ coverage:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-test: model-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative
+test: model-check stripe-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative
 
 
 include flow/flow.mk
