@@ -1,6 +1,87 @@
-# After the tree: gated branches balanced, SRAM clocks on the register tree, port budgets, then repair
+# After the tree: registers off trunk nets, gated branches balanced, SRAM clocks on the register tree, port budgets, then repair
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+source $::env(DMS_ROOT)/flow/netlist.tcl
+
+# Clock pins of registers and SRAMs among the loads of a clock net
+proc register_pins {loads} {
+  set pins {}
+  foreach load $loads {
+    if {![string match *dbBTerm* $load] && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
+# Register clock pins on nets that also drive clock buffers, inverters or gates, as {pin net}. The
+# builder's dummy loads, buffers that drive nothing, do not make a net a trunk.
+proc trunk_register_pins {} {
+  set found {}
+  foreach port {pix_clk fab_clk} {
+    foreach entry [net_tree [[[ord::get_db_block] findBTerm $port] getNet] {^(BUF|INV|CKINV|HB|ICG)}] {
+      lassign $entry net loads below
+      set trunk 0
+      foreach next $below {
+        if {[llength [$next getITerms]] > 1} {
+          set trunk 1
+        }
+      }
+      if {$trunk} {
+        foreach pin [register_pins $loads] {
+          lappend found [list $pin $net]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Registers on trunk nets. The builder can leave a register out of its sink clusters and wire it
+# straight to the trunk above the leaf buffers, even beside other registers of its branch. In run
+# full-f3 two such registers, 46 and 52 um from their trunk's BUFx24, read 69 to 102 ps of clock
+# slew at TT. Each gets a leaf buffer beside it, shared by registers of the same trunk within 10 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaves {}
+set moved 0
+foreach entry [trunk_register_pins] {
+  lassign $entry pin trunk
+  set register [$pin getInst]
+  lassign [$register getLocation] x y
+  set leaf_net ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_trunk buffer
+    lassign [$buffer getLocation] leaf_x leaf_y
+    if {$leaf_trunk eq $trunk && abs($leaf_x - $x) + abs($leaf_y - $y) <= 10 * $dbu} {
+      set leaf_net [[$buffer findITerm Y] getNet]
+    }
+  }
+  if {$leaf_net eq ""} {
+    set name "clock_leaf_[llength $leaves]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $leaf_net
+    lappend leaves [list $trunk $buffer]
+  }
+  set distance ""
+  set driver [net_driver $trunk]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [format ", %.1f um from its driver" [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]]
+  }
+  puts "  [$register getName] on [$trunk getName]$distance, now on [$leaf_net getName]"
+  $pin disconnect
+  $pin connect $leaf_net
+  incr moved
+}
+utl::info FLW 739 "$moved register clock pins moved off trunk nets onto [llength $leaves] new leaf buffers"
 
 set ::clock_tree_built 1
 source $::env(DMS_FLOW_SDC)
@@ -22,28 +103,10 @@ proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-source $::env(DMS_ROOT)/flow/netlist.tcl
-
 # Nets of the free-running pix_clk tree: buffers only, below no clock gate or inverter, since the
 # SRAM takes the free, upright clock.
 proc free_tree_nets {} {
-  set found {}
-  set nets [list [[[ord::get_db_block] findBTerm pix_clk] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL" && $next ne ""} {
-        lappend found $next
-        lappend nets $next
-      }
-    }
-  }
-  return $found
+  return [lmap entry [lrange [net_tree [[[ord::get_db_block] findBTerm pix_clk] getNet]] 1 end] {lindex $entry 0}]
 }
 
 proc pin_center {iterm} {
@@ -51,10 +114,15 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Arrival and place of the driver of every tap net, measured once for each round of choices
+# Arrival and place of the driver of every tap net, measured once for each round of choices. Nets
+# that clock registers are left out, so that an SRAM's buffer never turns a leaf net into a trunk.
 proc measure_taps {} {
   set ::dms_taps {}
   foreach net $::dms_tree_nets {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    if {[llength [register_pins $loads]] > 0} {
+      continue
+    }
     set driver [net_driver $net]
     set arrival [clock_arrival_ps [sta_pin $driver]]
     if {$arrival ne ""} {
@@ -85,22 +153,10 @@ proc choose_tap {target delay point} {
 # Flop clock pins below a net, through buffers
 proc sinks_below {net} {
   set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
-      } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found $iterm
+  foreach entry [net_tree $net] {
+    foreach pin [register_pins [lindex $entry 1]] {
+      if {![[[$pin getInst] getMaster] isBlock] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend found $pin
       }
     }
   }
@@ -120,7 +176,6 @@ proc mean_arrival_ps {iterms} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-set block [ord::get_db_block]
 set ::dms_tree_nets [free_tree_nets]
 
 # Clock gates on the free tree's mean. The builder balances gated branches by their level count, and
@@ -381,3 +436,82 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+# Every register clock pin must hang on a leaf net, below the last buffer or gate of its branch.
+set trunk_pins [trunk_register_pins]
+utl::info FLW 752 "[llength $trunk_pins] register clock pins on non-leaf clock nets"
+if {[llength $trunk_pins] > 0} {
+  foreach entry [lrange $trunk_pins 0 19] {
+    lassign $entry pin net
+    puts "  [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$net getName]"
+  }
+  utl::error FLW 753 "[llength $trunk_pins] register clock pins hang on clock nets that also drive clock buffers, inverters or gates (listed above)."
+}
+
+# Clock slew at TT, where sign-off judges it on the register clock pins. The stage times the slow
+# and fast corners, and the timer cannot add a corner once the design is loaded (the parasitics
+# estimator aborts), so the database is timed at TT in a session of its own, on the same estimate.
+set typical_script {
+  if {[catch {
+    foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty $lib
+    }
+    read_db $::env(TYPICAL_DB)
+    source $::env(DMS_ROOT)/flow/netlist.tcl
+    set ::clock_tree_built 1
+    source $::env(DMS_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+
+    set register 0.0
+    set register_pin ""
+    set over 0
+    set registers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      dict set registers [get_full_name $pin] 1
+      if {$slew > 60.0} {
+        incr over
+      }
+      if {$slew > $register} {
+        set register $slew
+        set register_pin [get_full_name $pin]
+      }
+    }
+
+    set network 0.0
+    set network_pin ""
+    foreach port {pix_clk fab_clk} {
+      foreach entry [net_tree [[[ord::get_db_block] findBTerm $port] getNet] {^(BUF|INV|CKINV|HB|ICG)}] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {![$iterm isInputSignal] || [dict exists $registers [get_full_name $pin]]} {
+            continue
+          }
+          set slew [get_property $pin slew_max]
+          if {$slew > $network} {
+            set network $slew
+            set network_pin [get_full_name $pin]
+          }
+        }
+      }
+    }
+    puts "typical clock slew: [list [dict size $registers] $register $register_pin $over $network $network_pin]"
+  } message]} {
+    puts "typical clock slew failed: $message"
+  }
+}
+set ::env(TYPICAL_DB) $::env(RESULTS_DIR)/4_1_cts_typical.odb
+write_db $::env(TYPICAL_DB)
+catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit << $typical_script 2>@1} typical_log
+file delete $::env(TYPICAL_DB)
+if {![regexp -line {^typical clock slew: (.*)$} $typical_log -> figures]} {
+  puts $typical_log
+  utl::error FLW 754 "The clock slew at TT could not be measured (session log above)."
+}
+lassign $figures register_count register register_pin over network network_pin
+utl::info FLW 755 [format "clock slew at TT, placement estimate: worst %.1f ps at %d register clock pins (%s), %.1f ps of margin to 60 ps, %d over it" \
+  $register $register_count $register_pin [expr {60.0 - $register}] $over]
+utl::info FLW 756 [format "clock slew at TT on the clock buffer and gate inputs, not judged: worst %.1f ps (%s)" $network $network_pin]

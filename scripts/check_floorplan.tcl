@@ -68,27 +68,12 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 proc scan_loads {net} {
   set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found $bterm
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[string match BUF* $master]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
+  foreach entry [net_tree $net] {
+    foreach load [lindex $entry 1] {
+      if {[string match *dbBTerm* $load]} {
+        lappend found $load
+      } elseif {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "SI"} {
+        lappend found $load
       }
     }
   }
@@ -377,6 +362,7 @@ foreach bit $bits {
 result [expr {$order_errors == 0}] "bus: 288 bits in fabric order, aligned south to north, inside the span"
 
 # scan chains: traced from each scan input to its scan output
+set ports [source_ports]
 set chained [dict create]
 set chain_ports {}
 set chains 0
@@ -415,7 +401,7 @@ foreach {in_name out_name clock} $chain_ports {
     }
     dict set chained [$inst getName] $in_name
     incr length
-    if {[source_port [$inst findITerm CLK]] ne $clock} {
+    if {[pin_port $ports [$inst findITerm CLK]] ne $clock} {
       incr domain_errors
     }
     set net [[$inst findITerm QN] getNet]
@@ -449,11 +435,11 @@ foreach inst [$block getInsts] {
     if {![dict exists $chained [$inst getName]]} {
       incr unchained
     }
-    if {[source_port [$inst findITerm SE]] ne "scan_en"} {
+    if {[pin_port $ports [$inst findITerm SE]] ne "scan_en"} {
       incr off_enable
     }
   }
-  if {[string match ICG* $master] && [source_port [$inst findITerm SE]] ne "scan_en"} {
+  if {[string match ICG* $master] && [pin_port $ports [$inst findITerm SE]] ne "scan_en"} {
     incr off_enable
   }
 }
