@@ -23,19 +23,34 @@ proc serpentine {flops descending band} {
 }
 
 # Flops on one clock net stay together, so that neighbours in a chain share a branch of the tree
-# and shift hold needs few buffers. Groups follow their mean height, each walked as a serpentine.
+# and shift hold needs few buffers. A group is cut where its flops leave more than half the hop
+# limit empty in height, because walked whole it would run across the other groups' flops there and
+# back. Parts follow their mean height, each walked as a serpentine.
 proc clock_groups {flops descending} {
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [lindex $flop 3] $flop
   }
+  set gap [expr {$::env(SCAN_HOP_LIMIT) / 2.0}]
   set keyed {}
-  dict for {key members} $groups {
-    set sum 0.0
-    foreach member $members {
-      set sum [expr {$sum + [lindex $member 2]}]
+  foreach clock [lsort [dict keys $groups]] {
+    set parts {}
+    set part {}
+    foreach flop [lsort -real -index 2 [dict get $groups $clock]] {
+      if {[llength $part] > 0 && [lindex $flop 2] - [lindex $part end 2] > $gap} {
+        lappend parts $part
+        set part {}
+      }
+      lappend part $flop
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    lappend parts $part
+    foreach part $parts {
+      set sum 0.0
+      foreach member $part {
+        set sum [expr {$sum + [lindex $member 2]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $part]}] $part]
+    }
   }
   set order [expr {$descending ? "-decreasing" : "-increasing"}]
   set result {}
@@ -125,28 +140,70 @@ proc output_iterm_of {net} {
   return $driver
 }
 
+# A scan input farther than the hop limit from its driver gets a buffer beside the driver. The long
+# wire then hangs on the buffer instead of a weak flop output that also drives the flop's own logic.
+proc buffer_scan_input {si net x y} {
+  set block [ord::get_db_block]
+  set name "[regsub -all {[^A-Za-z0-9_]} [[$si getInst] getName] _]_scan_buffer"
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 718 "$name exists already"
+  }
+  set master [[ord::get_db] findMaster $::env(SCAN_HOP_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 719 "no cell $::env(SCAN_HOP_BUFFER) for scan hop buffers"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set buffer_y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $si connect $buffered
+}
+
 proc stitch {flops in_name out_name} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set in_bterm [$block findBTerm $in_name]
   set net [$in_bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $in_name]
     $in_bterm connect $net
   }
+  set box [$in_bterm getBBox]
+  set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set hops {}
   set length 0.0
-  set previous {}
+  set longest 0.0
+  set buffered 0
   foreach flop $flops {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $net
-    set net [output_net [$inst findITerm QN] "[$inst getName]_scan"]
-    if {$previous ne ""} {
-      set length [expr {$length + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
+    lassign $flop inst x y
+    set hop [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set si [$inst findITerm SI]
+    if {$hop > $::env(SCAN_HOP_LIMIT)} {
+      buffer_scan_input $si $net $from_x $from_y
+      incr buffered
+    } else {
+      $si connect $net
     }
-    set previous $flop
+    if {[llength $hops] > 0} {
+      set length [expr {$length + $hop}]
+    }
+    lappend hops [list $hop $si]
+    set longest [expr {max($longest, $hop)}]
+    set net [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+    set from_x $x
+    set from_y $y
   }
   drive_scan_output [$block findBTerm $out_name] $net
-  utl::info FLW 723 [format "Chain %s to %s: %d flops, %.0f um between flops." \
-    $in_name $out_name [llength $flops] $length]
+  utl::info FLW 723 [format "Chain %s to %s: %d flops, %.0f um between flops, longest hop %.0f um, %d hop buffers." \
+    $in_name $out_name [llength $flops] $length $longest $buffered]
+  return $hops
 }
 
 # scan flops by clock domain
@@ -162,10 +219,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend domains $port [list $inst \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-    [[[$inst findITerm CLK] getNet] getName]]
+    [[[$inst findITerm CLK] getNet] getName] [$inst getName]]
+}
+
+# Every later sort is stable, so flops at equal coordinates keep this order by name.
+dict for {port flops} $domains {
+  dict set domains $port [lsort -index 4 $flops]
 }
 
 # pixel chains, as many as the RTL has scan_pix_in ports
+set scan_hops {}
 set chains 0
 set pin_x {}
 while {[set bterm [$block findBTerm "scan_pix_in\[$chains\]"]] ne "NULL"} {
@@ -182,7 +245,8 @@ set strip 0
 foreach pin [lsort -integer -index 1 $pin_x] {
   set chain [lindex $pin 0]
   set end [expr {($strip + 1) * $total / $chains}]
-  stitch [u_order [lrange $pixel_flops $start [expr {$end - 1}]]] "scan_pix_in\[$chain\]" "scan_pix_out\[$chain\]"
+  lappend scan_hops {*}[stitch [u_order [lrange $pixel_flops $start [expr {$end - 1}]]] \
+    "scan_pix_in\[$chain\]" "scan_pix_out\[$chain\]"]
   set start $end
   incr strip
 }
@@ -192,7 +256,54 @@ set fabric_flops [dict get $domains fab_clk]
 if {[llength $fabric_flops] > $limit} {
   utl::error FLW 726 "[llength $fabric_flops] fabric flops exceed one chain of $limit"
 }
-stitch [u_order $fabric_flops] scan_fab_in scan_fab_out
+lappend scan_hops {*}[stitch [u_order $fabric_flops] scan_fab_in scan_fab_out]
+
+# Scan input slews on the placement estimate. An input still over the target sits on a flop output
+# that the flop's own logic loads heavily, and it gets a buffer beside that flop as well.
+estimate_parasitics -placement
+proc scan_input_slew {si} {
+  return [get_property [sta::find_pin "[[$si getInst] getName]/SI"] slew_max]
+}
+set slow_inputs 0
+foreach hop $scan_hops {
+  set si [lindex $hop 1]
+  set net [$si getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *_scan_buffer [[$driver getInst] getName]] ||
+      [scan_input_slew $si] <= $::env(SCAN_SLEW_TARGET)} {
+    continue
+  }
+  $si disconnect
+  set box [[$driver getInst] getBBox]
+  buffer_scan_input $si $net [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+  incr slow_inputs
+}
+if {$slow_inputs > 0} {
+  estimate_parasitics -placement
+}
+
+# longest hop and worst scan input slew
+set longest_hop [lindex [lsort -real -index 0 -decreasing $scan_hops] 0]
+set over 0
+set worst_slew 0.0
+set worst_pin ""
+foreach hop $scan_hops {
+  lassign $hop length si
+  if {$length > $::env(SCAN_HOP_LIMIT)} {
+    incr over
+  }
+  set slew [scan_input_slew $si]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin "[[$si getInst] getName]/SI"
+  }
+}
+utl::info FLW 729 [format "Longest scan hop %.1f um, to %s/SI. %d of %d hops over %g um buffered, and %d more scan inputs over %g ps." \
+  [lindex $longest_hop 0] [[[lindex $longest_hop 1] getInst] getName] $over [llength $scan_hops] $::env(SCAN_HOP_LIMIT) $slow_inputs $::env(SCAN_SLEW_TARGET)]
+utl::info FLW 736 [format "Worst scan input slew %.1f ps at SS on the placement estimate, at %s." $worst_slew $worst_pin]
+if {$worst_slew > $::env(SCAN_SLEW_TARGET)} {
+  utl::warn FLW 739 [format "Scan input %s reaches %.1f ps, above the %g ps target." $worst_pin $worst_slew $::env(SCAN_SLEW_TARGET)]
+}
 
 # Buffers that timing-driven placement added have no supply connections yet.
 global_connect
