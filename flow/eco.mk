@@ -10,21 +10,23 @@ ECO_HOLD_MARGIN ?= 3
 ECO_CLOCK_SLEW_CORNER = typ
 ECO_CLOCK_SLEW_PS = 60
 
-# The wiring step (a buffer for a slew, a clock pin moved off a long net, routed incrementally) is
-# off. On run full-f3 the detailed router stopped in each of three tries with DRT-1231 on a pin that
-# no change touched, after 400 to 600 violations in its first pass (runs/10_eco_stage.rst).
+# The wiring step (a buffer for a slew or hold, a clock pin moved off a long net, routed incrementally)
+# is off. Rerouting run full-f3's database with no change at all stopped in the router's first pass
+# with DRT-1231 on a pin that nothing touched, after 537 violations (runs/11_reproducible_build.rst).
 ECO_WIRING ?= 0
 
 # Detailed routing holds about 43 GB on 12 threads.
 ECO_CORES ?= 12
 ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING),$(addprefix $(FLOW_ROOT)/,\
-	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl constraints/func.sdc constraints/shift.sdc))
+	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl flow/eco_verdict.tcl constraints/func.sdc constraints/shift.sdc))
 
 # The flow times two corners. The stage adds TT, where sign-off judges the clock slew.
 ECO_RUN = $(FLOW_ORFS) NUM_CORES=$(ECO_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_WIRING=$(ECO_WIRING) \
 	ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 
+# The two modes are timed in sessions side by side, one thread each, since each session spends most
+# of its time reading the extraction at three corners.
 define eco_modes
 jobs=; for mode in func shift; do \
   $(ECO_RUN) NUM_CORES=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mode.tcl RUN_LOG_NAME_STEM=7_eco_$${mode}_$(1) \
@@ -68,6 +70,9 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	echo "mode stage corner setup_ps hold_ps setup_failing hold_failing slew_failing cap_failing hold_under_flow_margin clock_slew_failing" \
 	  | cat - $(FLOW_LOGS)/7_eco_*.tsv | column -t | tee $(FLOW_LOGS)/7_eco_summary.log
 	for kind in $(ECO_OUTPUTS); do test -s $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done
+	if ! grep -q '^ECO unchanged' $(FLOW_LOGS)/7_eco.log; then \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_verdict.tcl RUN_LOG_NAME_STEM=7_eco_verdict || exit 1; \
+	fi
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # The stage must stop on figures that it cannot read rather than pass the database on.
@@ -86,3 +91,12 @@ eco-negative:
 	fi
 	grep -q 'FLW-0745.*Cannot read the func figures' $(ECO_NEGATIVE)/eco.log
 	@echo "The ECO stage stopped on unreadable figures as expected."
+	sed 's/ before/ after/' $(ECO_NEGATIVE_LOGS)/7_eco_shift_before.tsv > $(ECO_NEGATIVE_LOGS)/7_eco_shift_after.tsv
+	printf 'func after\tslow\t19.3\t15.8\t0\t0\t0\t0\t0\t-\nfunc after\ttyp\t150.2\t9.1\t0\t0\t0\t0\t12\t0\nfunc after\tfast\t228.3\t-0.2\t0\t7\t0\t0\t925\t-\n' \
+	  > $(ECO_NEGATIVE_LOGS)/7_eco_func_after.tsv
+	if $(ECO_RUN) WORK_HOME=$(ECO_NEGATIVE) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_verdict.tcl RUN_LOG_NAME_STEM=7_eco_verdict \
+	  > $(ECO_NEGATIVE)/verdict.log 2>&1; then \
+	  echo "The ECO verdict passed a database with hold endpoints under the margin."; exit 1; \
+	fi
+	grep -q 'FLW-0751.*7 hold in func at fast' $(ECO_NEGATIVE)/verdict.log
+	@echo "The ECO verdict failed a database with endpoints under its margin as expected."

@@ -5,37 +5,7 @@ source $::env(DMS_ROOT)/flow/eco_timing.tcl
 source $::env(DMS_ROOT)/flow/eco_swap.tcl
 
 # violations on sign-off terms, from both modes at every corner
-set violations {}
-foreach mode {func shift} {
-  set stream [open $::env(LOG_DIR)/7_eco_${mode}_before.tsv]
-  set rows [split [string trim [read $stream]] \n]
-  close $stream
-  if {[llength $rows] != [llength $::env(CORNERS)]} {
-    utl::error FLW 743 "The $mode session reported [llength $rows] corners, not [llength $::env(CORNERS)]."
-  }
-  foreach row $rows {
-    set fields [split $row \t]
-    if {[llength $fields] != 10} {
-      utl::error FLW 744 "Cannot read the $mode figures: $row"
-    }
-    set corner [lindex $fields 1]
-    lassign [lrange $fields 4 end] setup_failing hold_failing slew_failing cap_failing flow_hold clock_slew_failing
-    set counts [list setup $setup_failing hold $hold_failing slew $slew_failing capacitance $cap_failing]
-    if {$corner eq $::env(ECO_CLOCK_SLEW_CORNER)} {
-      lappend counts "clock slew" $clock_slew_failing
-    } elseif {$clock_slew_failing ne "-"} {
-      utl::error FLW 745 "Cannot read the $mode figures: $row"
-    }
-    foreach {kind count} $counts {
-      if {![string is integer -strict $count]} {
-        utl::error FLW 745 "Cannot read the $mode figures: $row"
-      }
-      if {$count > 0} {
-        lappend violations "$count $kind in $mode at $corner"
-      }
-    }
-  }
-}
+set violations [eco_violations before]
 
 if {[llength $violations] == 0} {
   puts "ECO unchanged: no slack under the margins, no slew, capacitance or clock slew violation in either mode."
@@ -47,12 +17,7 @@ puts "ECO repairs: [join $violations {, }]"
 # with the functional mode's own constraints, as sign-off does. Shift mode shares its hold paths and
 # clock tree and has ten times the period, so one session serves both modes.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-eco_read_parasitics $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(DMS_ROOT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
+eco_load_design $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef func
 eco_figures "func before" $::env(LOG_DIR)/7_eco_repair_before.tsv
 
 # Threshold swaps keep every shape, so they come first and need no routing.
@@ -171,7 +136,7 @@ if {$routed} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  lappend route_args -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+  lappend route_args -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 
   # Moved pins keep their access points, and new or resized cells copy theirs from a twin.
   set without_access {}

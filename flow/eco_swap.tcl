@@ -216,10 +216,10 @@ proc eco_swap_slew {} {
     } else {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
-    foreach pin $driver {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {$name ni $drivers} {
-        lappend drivers $name
+    foreach driver_pin $driver {
+      set driver_name [get_full_name [get_cells -of_objects $driver_pin]]
+      if {$driver_name ni $drivers} {
+        lappend drivers $driver_name
       }
     }
   }
@@ -278,13 +278,16 @@ proc eco_move_clock_pins {pins} {
 # same offset to the 108 nm pattern that the M1 and site pitches share. The router then runs without
 # its own pin access step, which on a routed block treats the existing wires as blockages and leaves
 # some untouched pins without an access point (DRT-1231).
+proc eco_access_pattern {inst} {
+  return "[$inst getOrient] [expr {[lindex [$inst getLocation] 0] % 108}]"
+}
+
 proc eco_copy_pin_access {inst} {
   set master [$inst getMaster]
-  set orient [$inst getOrient]
-  set x [lindex [$inst getLocation] 0]
+  set pattern [eco_access_pattern $inst]
   foreach twin [[ord::get_db_block] getInsts] {
-    if {$twin eq $inst || [$twin getMaster] ne $master || [$twin getOrient] ne $orient
-        || [$twin getPinAccessIdx] < 0 || ($x - [lindex [$twin getLocation] 0]) % 108 != 0} {
+    if {$twin eq $inst || [$twin getMaster] ne $master || [$twin getPinAccessIdx] < 0
+        || [eco_access_pattern $twin] ne $pattern} {
       continue
     }
     $inst setPinAccessIdx [$twin getPinAccessIdx]
@@ -305,7 +308,7 @@ proc eco_use_twinned_masters {} {
   set patterns {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPinAccessIdx] >= 0} {
-      dict set patterns [[$inst getMaster] getName] "[$inst getOrient] [expr {[lindex [$inst getLocation] 0] % 108}]" 1
+      dict set patterns [[$inst getMaster] getName] [eco_access_pattern $inst] 1
     }
   }
   set barred 0

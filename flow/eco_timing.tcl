@@ -1,5 +1,39 @@
 # Timing figures shared by the ECO sessions
 
+# One mode's constraints on a routed database and its extraction. The liberty files are read first,
+# at the top level.
+proc eco_load_design {odb spef mode} {
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  eco_read_parasitics $spef
+
+  # OpenSTA passes no clock edge through a gate whose SE is held at 1, so in shift mode the gated
+  # registers would be left untimed, and out of the mean clock arrival that the port budgets count
+  # from. While the SDC is read, its case analysis on scan_en is moved to the scan flops' SE pins, as
+  # in the flow's own gate. Paths from scan_en, a constant at sign-off, are then cut.
+  if {$mode eq "shift"} {
+    rename ::set_case_analysis ::eco_sdc_case_analysis
+    proc ::set_case_analysis {value objects} {
+      if {$objects eq [get_ports scan_en]} {
+        set objects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+          -filter "lib_pin_name == SE"]
+        puts "ECO shift mode: case analysis $value on [llength $objects] scan flop SE pins in place of scan_en"
+      }
+      sta::set_case_analysis $value $objects
+    }
+  }
+
+  # The SDC measures port budgets from the built tree, so the parasitics are read first.
+  set ::clock_tree_built 1
+  read_sdc $::env(DMS_ROOT)/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} {
+    rename ::set_case_analysis {}
+    rename ::eco_sdc_case_analysis ::set_case_analysis
+    set_false_path -from [get_ports scan_en]
+  }
+}
+
 proc eco_read_parasitics {spef} {
   if {![file exists $spef]} {
     utl::error FLW 741 "No parasitics at $spef."
@@ -77,4 +111,41 @@ proc eco_figures {label file} {
     puts $stream [join $row \t]
   }
   close $stream
+}
+
+# Violations in the rows that the mode sessions of one stage (before or after) wrote, as text. A
+# row that cannot be read stops the stage.
+proc eco_violations {stage} {
+  set violations {}
+  foreach mode {func shift} {
+    set stream [open $::env(LOG_DIR)/7_eco_${mode}_${stage}.tsv]
+    set rows [split [string trim [read $stream]] \n]
+    close $stream
+    if {[llength $rows] != [llength $::env(CORNERS)]} {
+      utl::error FLW 743 "The $mode session reported [llength $rows] corners, not [llength $::env(CORNERS)]."
+    }
+    foreach row $rows {
+      set fields [split $row \t]
+      if {[llength $fields] != 10} {
+        utl::error FLW 744 "Cannot read the $mode figures: $row"
+      }
+      set corner [lindex $fields 1]
+      lassign [lrange $fields 4 end] setup_failing hold_failing slew_failing cap_failing flow_hold clock_slew_failing
+      set counts [list setup $setup_failing hold $hold_failing slew $slew_failing capacitance $cap_failing]
+      if {$corner eq $::env(ECO_CLOCK_SLEW_CORNER)} {
+        lappend counts "clock slew" $clock_slew_failing
+      } elseif {$clock_slew_failing ne "-"} {
+        utl::error FLW 745 "Cannot read the $mode figures: $row"
+      }
+      foreach {kind count} $counts {
+        if {![string is integer -strict $count]} {
+          utl::error FLW 745 "Cannot read the $mode figures: $row"
+        }
+        if {$count > 0} {
+          lappend violations "$count $kind in $mode at $corner"
+        }
+      }
+    }
+  }
+  return $violations
 }
