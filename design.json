@@ -17,6 +17,7 @@
     "rtl/dms_selector.sv",
     "rtl/dms_median9.sv",
     "rtl/dms_cleanup.sv",
+    "rtl/dms_raw_slice.sv",
     "rtl/dms_input.sv",
     "rtl/dms_output.sv",
     "rtl/dms_pixel_control.sv",
@@ -73,7 +74,8 @@
       "+test=pixel_reset",
       "+test=fabric_reset",
       "+test=line_gaps",
-      "+test=defaults"
+      "+test=defaults",
+      "+test=raw_slice"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,10 +1,11 @@
-// Raw stream input unit. Every word is classified in the cycle it is taken:
-// configuration words go to the pending registers and queue an echo, pixels are
-// framed into rows of the active width, and the unit adds the padding, the border
-// gap after each row, the flush rows and the drain itself. Slots wait in a
-// two-entry queue that the pipeline empties by one on every advance, so a word
-// taken while the advance enable falls is kept. The slot valid and the pattern phase
-// leave in several register copies, each for its own share of the loads behind them.
+// Raw stream input unit. Words arrive through a register slice at the port, and each is
+// classified in the cycle the unit takes it from the slice: configuration words go to the
+// pending registers and queue an echo, pixels are framed into rows of the active width,
+// and the unit adds the padding, the border gap after each row, the flush rows and the
+// drain itself. Slots wait in a two-entry queue that the pipeline empties by one on every
+// advance, so a word taken while the advance enable falls is kept. The slot valid and the
+// pattern phase leave in several register copies, each for its own share of the loads
+// behind them.
 module dms_input #(
   parameter int CLEANUP_PASSES = 2
 ) (
@@ -39,6 +40,30 @@ module dms_input #(
 
   localparam int BORDER = 4 + CLEANUP_PASSES;
 
+  // Register slice at the port
+  logic [15:0] slice_tdata;
+  logic [1:0]  slice_tuser;
+  logic        slice_tlast;
+  logic        slice_tvalid;
+  logic        slice_tready;
+  logic        frame_open;
+
+  dms_raw_slice u_slice (
+    .clk        (clk),
+    .reset      (reset),
+    .raw_tdata  (raw_tdata),
+    .raw_tuser  (raw_tuser),
+    .raw_tlast  (raw_tlast),
+    .raw_tvalid (raw_tvalid),
+    .raw_tready (raw_tready),
+    .frame_open (frame_open),
+    .out_tdata  (slice_tdata),
+    .out_tuser  (slice_tuser),
+    .out_tlast  (slice_tlast),
+    .out_tvalid (slice_tvalid),
+    .out_tready (slice_tready)
+  );
+
   // Framing states
   localparam logic [2:0] IDLE    = 3'd0;
   localparam logic [2:0] ACCEPT  = 3'd1;
@@ -53,10 +78,10 @@ module dms_input #(
   logic take_pixel;
   logic take_start;
 
-  assign take = raw_tvalid & raw_tready;
-  assign take_config = take & raw_tuser[1];
-  assign take_pixel = take & ~raw_tuser[1];
-  assign take_start = take_pixel & raw_tuser[0];
+  assign take = slice_tvalid & slice_tready;
+  assign take_config = take & slice_tuser[1];
+  assign take_pixel = take & ~slice_tuser[1];
+  assign take_start = take_pixel & slice_tuser[0];
 
   // Pending configuration
   logic [12:1] pending_width;
@@ -67,11 +92,11 @@ module dms_input #(
 
   always_ff @(posedge clk) begin
     if (take_config) begin
-      case (raw_tdata[15:13])
-        3'd0:    pending_width <= raw_tdata[12:1];
-        3'd1:    pending_height <= raw_tdata[12:0];
-        3'd2:    pending_phase <= raw_tdata[5:0];
-        3'd3:    pending_enable <= raw_tdata[CLEANUP_PASSES-1:0];
+      case (slice_tdata[15:13])
+        3'd0:    pending_width <= slice_tdata[12:1];
+        3'd1:    pending_height <= slice_tdata[12:0];
+        3'd2:    pending_phase <= slice_tdata[5:0];
+        3'd3:    pending_enable <= slice_tdata[CLEANUP_PASSES-1:0];
         default: ;
       endcase
     end
@@ -81,8 +106,8 @@ module dms_input #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_set <= '0;
-    end else if (take_config & ~raw_tdata[15]) begin
-      pending_set[raw_tdata[14:13]] <= 1'b1;
+    end else if (take_config & ~slice_tdata[15]) begin
+      pending_set[slice_tdata[14:13]] <= 1'b1;
     end
   end
 
@@ -145,6 +170,8 @@ module dms_input #(
   logic        queue_head_next;
   logic        queue_tail;
   logic [14:0] queue [2];
+
+  assign frame_open = state != IDLE;
 
   logic [2:0]  state_next;
   logic        held_next;
@@ -222,13 +249,13 @@ module dms_input #(
           hold = 1'b1;
         end else if (take_pixel) begin
           push = 1'b1;
-          push_slot = {1'b1, 1'b0, last_column, raw_tdata[11:0]};
+          push_slot = {1'b1, 1'b0, last_column, slice_tdata[11:0]};
           if (last_column) begin
             row_end = 1'b1;
-            discard_next = ~raw_tlast;
+            discard_next = ~slice_tlast;
           end else begin
             step = 1'b1;
-            if (raw_tlast) begin
+            if (slice_tlast) begin
               state_next = FILL;
             end
           end
@@ -238,7 +265,7 @@ module dms_input #(
       DISCARD: begin
         if (take_start) begin
           hold = 1'b1;
-        end else if (take_pixel & raw_tlast) begin
+        end else if (take_pixel & slice_tlast) begin
           state_next = ACCEPT;
           discard_next = 1'b0;
         end
@@ -312,8 +339,8 @@ module dms_input #(
     // Pixel (0, 0), from the port or held back by an early start
     if (start) begin
       push = 1'b1;
-      push_slot = {1'b1, 1'b1, 1'b0, held ? held_data : raw_tdata[11:0]};
-      state_next = (held ? held_last : raw_tlast) ? FILL : ACCEPT;
+      push_slot = {1'b1, 1'b1, 1'b0, held ? held_data : slice_tdata[11:0]};
+      state_next = (held ? held_last : slice_tlast) ? FILL : ACCEPT;
       held_next = 1'b0;
       abort_next = 1'b0;
       discard_next = 1'b0;
@@ -338,13 +365,13 @@ module dms_input #(
       held <= 1'b0;
       done_seen <= 1'b0;
       echoes <= '0;
-      raw_tready <= 1'b0;
+      slice_tready <= 1'b0;
     end else begin
       state <= state_next;
       held <= held_next;
       done_seen <= done_seen_next;
       echoes <= echoes_next;
-      raw_tready <= ready_next;
+      slice_tready <= ready_next;
     end
   end
 
@@ -360,8 +387,8 @@ module dms_input #(
     gap_left <= gap_left_next;
     flush_left <= flush_left_next;
     if (hold) begin
-      held_data <= raw_tdata[11:0];
-      held_last <= raw_tlast;
+      held_data <= slice_tdata[11:0];
+      held_last <= slice_tlast;
     end
   end
 
@@ -416,9 +443,9 @@ module dms_input #(
     end else begin
       echo_valid <= take_config;
     end
-    echo_data <= raw_tdata;
-    echo_user <= raw_tuser;
-    echo_last <= raw_tlast;
+    echo_data <= slice_tdata;
+    echo_user <= slice_tuser;
+    echo_last <= slice_tlast;
   end
 
   // Slot queue: {valid, sof, eol, data}

@@ -1,0 +1,72 @@
+// Register slice between the raw stream port and the input unit's framing logic. The port
+// pins load registers only, and raw_tready is a register. A word waits in the output entry
+// until the input unit takes it. A word that arrives while the output entry is held goes
+// to the spare entry, and raw_tready stays low until the spare entry has moved on. After a
+// word that can stop the unit (a row end, a configuration word, a frame start inside an open
+// frame) raw_tready stays low until the unit has taken it and is ready again, so that no
+// pixel taken at the port waits in the slice through a flush, a pad or a full echo queue.
+module dms_raw_slice (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [15:0] raw_tdata,
+  input  logic [1:0]  raw_tuser,
+  input  logic        raw_tlast,
+  input  logic        raw_tvalid,
+  output logic        raw_tready,
+  input  logic        frame_open,
+  output logic [15:0] out_tdata,
+  output logic [1:0]  out_tuser,
+  output logic        out_tlast,
+  output logic        out_tvalid,
+  input  logic        out_tready
+);
+
+  logic        take;
+  logic        load;
+  logic        spare_valid;
+  logic        spare_next;
+  logic [18:0] spare_word;
+  logic        boundary;
+  logic        boundary_next;
+
+  assign take = raw_tvalid & raw_tready;
+
+  // output entry free after this edge
+  assign load = ~out_tvalid | out_tready;
+
+  assign spare_next = ~reset & ~load & (spare_valid | take);
+
+  // A stopping word has passed on once the slice is empty and the unit ready.
+  assign boundary_next = ~reset & ((take & (raw_tlast | raw_tuser[1] | (raw_tuser[0] & frame_open)))
+                                   | (boundary & (out_tvalid | ~out_tready)));
+
+  // Output entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_tvalid <= 1'b0;
+    end else if (load) begin
+      out_tvalid <= spare_valid | take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      {out_tlast, out_tuser, out_tdata} <= spare_valid ? spare_word : {raw_tlast, raw_tuser, raw_tdata};
+    end
+  end
+
+  // The spare entry copies the port in every cycle while it is empty, rather than on a
+  // transfer, so that raw_tvalid does not reach its 19 load enables.
+  always_ff @(posedge clk) begin
+    if (raw_tready) begin
+      spare_word <= {raw_tlast, raw_tuser, raw_tdata};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_valid <= spare_next;
+    boundary <= boundary_next;
+    raw_tready <= ~reset & ~spare_next & ~boundary_next;
+  end
+
+endmodule
