@@ -4,6 +4,106 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 source $::env(DMS_ROOT)/flow/netlist.tcl
 
+# Nearest point to x y (database units) outside every macro, with a halo, and inside the core
+proc free_point {x y boxes core} {
+  set candidates [list [list $x $y]]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      lappend candidates [list $x_min $y] [list $x_max $y] [list $x $y_min] [list $x $y_max]
+    }
+  }
+  set best ""
+  foreach point $candidates {
+    lassign $point point_x point_y
+    if {$point_x < [$core xMin] || $point_x > [$core xMax] || $point_y < [$core yMin] || $point_y > [$core yMax]} {
+      continue
+    }
+    set blocked 0
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$point_x > $x_min && $point_x < $x_max && $point_y > $y_min && $point_y < $y_max} {
+        set blocked 1
+      }
+    }
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {!$blocked && ($best eq "" || $distance < $best_distance)} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Branch buffers beside their loads. The builder puts a branch point that falls on a macro at the
+# macro's edge, and in the first build with the raw slice ten leaf buffers in the channel between
+# the raw store and u_cand_h hung on a BUFx24 at the east edge of u_cand_v, 120 um away: 161 ps of
+# clock slew at TT on the leaf inputs and 9,162 hold misses after the tree. Each builder buffer
+# whose loads' centre lies over 20 um away moves to the free point nearest that centre, deepest
+# level first, so that a parent follows its moved children.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {2 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core [$block getCoreArea]
+set relocated 0
+set worst_before 0
+set worst_after 0
+foreach port {pix_clk fab_clk} {
+  foreach entry [lreverse [net_tree [[$block findBTerm $port] getNet] {^(BUF|ICG)}]] {
+    set net [lindex $entry 0]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance <= 20} {
+      continue
+    }
+    set point [free_point $centre_x $centre_y $macro_boxes $core]
+    if {$point eq ""} {
+      continue
+    }
+    lassign $point new_x new_y
+    set after [expr {(abs($centre_x - $new_x) + abs($centre_y - $new_y)) / double($dbu)}]
+    if {$after >= $distance} {
+      continue
+    }
+    $buffer setLocation $new_x $new_y
+    set worst_before [expr {max($worst_before, $distance)}]
+    set worst_after [expr {max($worst_after, $after)}]
+    incr relocated
+  }
+}
+detailed_placement
+utl::info FLW 757 [format "%d clock buffers moved toward their loads, centre up to %.1f um away before and %.1f um after" \
+  $relocated $worst_before $worst_after]
+
 # Clock pins of registers and SRAMs among the loads of a clock net
 proc register_pins {loads} {
   set pins {}
@@ -42,8 +142,6 @@ proc trunk_register_pins {} {
 # straight to the trunk above the leaf buffers, even beside other registers of its branch. In run
 # full-f3 two such registers, 46 and 52 um from their trunk's BUFx24, read 69 to 102 ps of clock
 # slew at TT. Each gets a leaf buffer beside it, shared by registers of the same trunk within 10 um.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaves {}
 set moved 0
@@ -429,6 +527,45 @@ report_tns
 
 repair_timing_helper
 detailed_placement
+
+# Scan inputs that hold repair leaves under its margin (RSZ-0064). In the first build with the raw
+# slice it stopped on chain hops between gated branches with three buffers in place and over 600 ps of
+# setup slack, at -18.6 ps. Each such SI pin gets BUFx2 stages of its own, about 12 ps each at FF.
+# Only the scan path is delayed, and it has the shift mode's 10 ns to spare.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set scan_stages 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach pin [get_pins */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold_margin} {
+      lappend misses [list [get_full_name $pin] $slack]
+    }
+  }
+  if {[llength $misses] == 0} {
+    break
+  }
+  foreach miss [lsort -index 0 $misses] {
+    lassign $miss name slack
+    set count [expr {int(ceil(($hold_margin - $slack) / 12.0))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+        -buffer_name scan_hold_$scan_stages -net_name scan_hold_${scan_stages}_net
+      incr scan_stages
+    }
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+set left 0
+foreach pin [get_pins */SI] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack < $hold_margin} {
+    incr left
+  }
+}
+utl::info FLW 758 "$scan_stages hold stages on scan inputs that repair left under the $hold_margin ps margin, $left left"
 check_placement -verbose
 estimate_parasitics -placement
 report_wns

@@ -23,7 +23,7 @@ FLOW_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 # file reruns its stage and the ones after it, and a touched but unchanged one reruns nothing.
 flow_key = $(shell (cat $(2); echo '$(1)') | sha256sum | cut -c1-16)
 
-FLOW_SETTINGS = $(CLEANUP_PASSES) $(SCAN_PIX_CHAINS) $(FLOW_DONT_USE) $(FLOW_VERILOG) $(FLOW_HOME)
+FLOW_SETTINGS = $(CLEANUP_PASSES) $(SCAN_PIX_CHAINS) $(FLOW_DONT_USE) $(RTL_FILES) $(FLOW_HOME)
 SYNTH_KEY := $(call flow_key,$(FLOW_SETTINGS),$(FLOW_VERILOG) $(addprefix $(FLOW_ROOT)/,\
 	flow/synthesis.mk flow/flow.sdc constraints/func.sdc))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(addprefix $(FLOW_ROOT)/flow/,\
