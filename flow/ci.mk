@@ -21,9 +21,8 @@ else
 
 # Global placement in CI is neither timing nor routability driven, and took under 3 minutes where
 # the flow's takes 10 to 12. The stage keys leave these settings out, so they are given only to
-# CI's own folder. The synthesis buffers stay in, and through their trees the floorplan check's
-# trace from every scan enable to its port takes 5 minutes instead of 30 seconds. Removing them
-# beforehand did not help, because the port buffer then drives every enable on one net.
+# CI's own folder. The synthesis buffers stay in. The floorplan check finds the port behind every
+# net in one walk forward from the ports, and took 14 s on CI's legalised database.
 FLOW_ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci-test:
