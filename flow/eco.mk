@@ -10,18 +10,22 @@ ECO_HOLD_MARGIN ?= 3
 ECO_CLOCK_SLEW_CORNER = typ
 ECO_CLOCK_SLEW_PS = 60
 
-# The wiring step (a buffer for a slew or hold, a clock pin moved off a long net, routed incrementally)
-# is off. Rerouting run full-f3's database with no change at all stopped in the router's first pass
-# with DRT-1231 on a pin that nothing touched, after 537 violations (runs/11_reproducible_build.rst).
-ECO_WIRING ?= 0
+# The wiring step (a buffer for a slew or hold, a clock pin moved off a long net) routes only the
+# nets it changed, in one pass over the die and repair passes where markers remain
+# (flow/eco_route.tcl, runs/13_eco_route.rst). ECO_TRIAL_PIN puts a buffer ahead of one load pin, for a
+# trial of the step on a copy of a database that needs no repair.
+ECO_WIRING ?= 1
+ECO_TRIAL_PIN ?=
 
 # Detailed routing holds about 43 GB on 12 threads.
 ECO_CORES ?= 12
-ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING),$(addprefix $(FLOW_ROOT)/,\
-	flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl flow/eco_verdict.tcl constraints/func.sdc constraints/shift.sdc))
+ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING) $(ECO_TRIAL_PIN),\
+	$(addprefix $(FLOW_ROOT)/,flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl \
+	flow/eco_route.tcl flow/eco_verdict.tcl constraints/func.sdc constraints/shift.sdc))
 
 # The flow times two corners. The stage adds TT, where sign-off judges the clock slew.
 ECO_RUN = $(FLOW_ORFS) NUM_CORES=$(ECO_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_WIRING=$(ECO_WIRING) \
+	ECO_TRIAL_PIN='$(ECO_TRIAL_PIN)' \
 	ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 

@@ -3,11 +3,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(DMS_ROOT)/flow/eco_timing.tcl
 source $::env(DMS_ROOT)/flow/eco_swap.tcl
+source $::env(DMS_ROOT)/flow/eco_route.tcl
 
 # violations on sign-off terms, from both modes at every corner
 set violations [eco_violations before]
 
-if {[llength $violations] == 0} {
+# A trial change on a copy of the database (ECO_TRIAL_PIN, a load pin): a buffer ahead of the pin,
+# which shows the wiring step at work on a database that needs none.
+set trial_pin [expr {[info exists ::env(ECO_TRIAL_PIN)] ? $::env(ECO_TRIAL_PIN) : ""}]
+
+if {[llength $violations] == 0 && $trial_pin eq ""} {
   puts "ECO unchanged: no slack under the margins, no slew, capacitance or clock slew violation in either mode."
   exit
 }
@@ -42,9 +47,9 @@ foreach corner $corners {
 set cap_pins [sta::max_capacitance_violation_count]
 puts "ECO left after swaps: [llength $clock_pins] clock pins over the clock slew limit, [llength $slew_pins] slew\
   and $cap_pins capacitance violators, $setup_ends setup and $hold_ends hold endpoints under the margins"
-set routed [expr {[llength $clock_pins] + [llength $slew_pins] + $cap_pins + $setup_ends + $hold_ends > 0}]
+set routed [expr {[llength $clock_pins] + [llength $slew_pins] + $cap_pins + $setup_ends + $hold_ends > 0 || $trial_pin ne ""}]
 if {$routed && !$::env(ECO_WIRING)} {
-  puts "ECO wiring step off: what the swaps leave stays for sign-off to report."
+  puts "ECO wiring step off (ECO_WIRING=0): what the swaps leave stays for sign-off to report."
   set routed 0
 }
 
@@ -62,6 +67,11 @@ if {$routed} {
   puts "ECO repair barred from [eco_use_twinned_masters] library cells without a placed twin in every pin access pattern"
   global_route -start_incremental
   set touched [eco_move_clock_pins $clock_pins]
+  if {$trial_pin ne ""} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $trial_pin] -buffer_name eco_trial_buffer \
+      -net_name eco_trial_net
+    puts "ECO trial change: a buffer ahead of $trial_pin"
+  }
   if {[llength $slew_pins] + $cap_pins > 0} {
     repair_design -slew_margin 0
   }
@@ -145,20 +155,20 @@ if {$routed} {
       lappend without_access [$inst getName]
     }
   }
-  if {[llength $without_access] == 0} {
-    lappend route_args -no_pin_access
-  } else {
-    puts "ECO cells without a placed twin, so pin access runs: [join $without_access {, }]"
+  if {[llength $without_access] > 0} {
+    utl::error FLW 749 "ECO cells without a placed twin for their pin access: [join $without_access {, }]"
   }
 
   set swapped [eco_swaps_undo $resized]
   puts "ECO threshold swaps held back for the router: [dict size $swapped]"
 
-  # The router can stop with DRT-1231 (a pin without an access point) on nets that were not touched.
-  # The pins are read from the log, their nets are ripped up as well, and the route is run once more.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  # The router can stop with DRT-1231 (a pin without an access point) on a net that was not
+  # touched. The pins are read from the log, their nets are ripped up as well, and the route runs
+  # once more.
+  set rerouted [dict keys $nets]
+  if {[catch {eco_route_wiring $route_args $rerouted} markers]} {
+    if {![string match *DRT-1231* $markers]} {
+      error $markers
     }
     set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
@@ -175,6 +185,7 @@ if {$routed} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
         incr stuck
       }
     }
@@ -182,9 +193,8 @@ if {$routed} {
     if {$stuck == 0} {
       error "No net found for the pins of the DRT-1231 message."
     }
-    detailed_route {*}[lsearch -all -inline -not -exact $route_args -no_pin_access]
+    set markers [eco_route_wiring $route_args $rerouted]
   }
-  set markers [drt::detailed_route_num_drvs]
   puts "ECO router violations $markers"
   eco_swaps_redo $swapped
   if {![design_is_routed]} {
@@ -194,7 +204,7 @@ if {$routed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 } else {
-  puts "ECO routes nothing: the threshold swaps keep every shape."
+  puts "ECO wiring: nothing to wire after the swaps, which keep every shape."
 }
 check_placement
 
