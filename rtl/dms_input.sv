@@ -46,7 +46,7 @@ module dms_input #(
   logic        slice_tlast;
   logic        slice_tvalid;
   logic        slice_tready;
-  logic        frame_open;
+  logic        frame_ending;
 
   dms_raw_slice u_slice (
     .clk        (clk),
@@ -56,7 +56,7 @@ module dms_input #(
     .raw_tlast  (raw_tlast),
     .raw_tvalid (raw_tvalid),
     .raw_tready (raw_tready),
-    .frame_open (frame_open),
+    .frame_ending (frame_ending),
     .out_tdata  (slice_tdata),
     .out_tuser  (slice_tuser),
     .out_tlast  (slice_tlast),
@@ -171,7 +171,10 @@ module dms_input #(
   logic        queue_tail;
   logic [14:0] queue [2];
 
-  assign frame_open = state != IDLE;
+  // The last six pixels of a frame pass the slice one at a time. The slice runs up to four
+  // words ahead of the unit here, so it stops right behind the frame's last pixel even when
+  // that pixel ends its row without raw_tlast and the flush follows.
+  assign frame_ending = (state == ACCEPT) & last_row & (columns_left < 10'd6);
 
   logic [2:0]  state_next;
   logic        held_next;

@@ -1,10 +1,11 @@
 // Register slice between the raw stream port and the input unit's framing logic. The port
 // pins load registers only, and raw_tready is a register. A word waits in the output entry
-// until the input unit takes it. A word that arrives while the output entry is held goes
-// to the spare entry, and raw_tready stays low until the spare entry has moved on. After a
-// word that can stop the unit (a row end, a configuration word, a frame start inside an open
-// frame) raw_tready stays low until the unit has taken it and is ready again, so that no
-// pixel taken at the port waits in the slice through a flush, a pad or a full echo queue.
+// until the input unit takes it, and a word that arrives while the output entry is held goes
+// to the spare entry, with raw_tready low until the spare has moved on. After a word that can
+// stop the unit (a row end, a configuration word, a frame start) and after each of the last
+// pixels of a frame, raw_tready stays low until the unit has taken the word and is ready
+// again, so that no word taken at the port waits in the slice through a gap, a flush or a
+// full echo queue.
 module dms_raw_slice (
   input  logic        clk,
   input  logic        reset,
@@ -13,7 +14,7 @@ module dms_raw_slice (
   input  logic        raw_tlast,
   input  logic        raw_tvalid,
   output logic        raw_tready,
-  input  logic        frame_open,
+  input  logic        frame_ending,
   output logic [15:0] out_tdata,
   output logic [1:0]  out_tuser,
   output logic        out_tlast,
@@ -37,7 +38,7 @@ module dms_raw_slice (
   assign spare_next = ~reset & ~load & (spare_valid | take);
 
   // A stopping word has passed on once the slice is empty and the unit ready.
-  assign boundary_next = ~reset & ((take & (raw_tlast | raw_tuser[1] | (raw_tuser[0] & frame_open)))
+  assign boundary_next = ~reset & ((take & (raw_tlast | (|raw_tuser) | frame_ending))
                                    | (boundary & (out_tvalid | ~out_tready)));
 
   // Output entry
