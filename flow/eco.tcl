@@ -156,7 +156,7 @@ if {$routed} {
     }
   }
   if {[llength $without_access] > 0} {
-    utl::error FLW 749 "ECO cells without a placed twin for their pin access: [join $without_access {, }]"
+    utl::error FLW 761 "ECO cells without a placed twin for their pin access: [join $without_access {, }]"
   }
 
   set swapped [eco_swaps_undo $resized]

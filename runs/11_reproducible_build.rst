@@ -160,6 +160,10 @@ unchanged) and one ``4_cts`` (7b1e908c6e4fb424ba5b). The stages before the
 tree were kept: their files did not change, and we renamed their stamps by
 hand to the keys without the checkout's path.
 
+Global route then differed as before (``d6c64a85099acbc21108`` and
+``e16840e0463ec807df1c``), with identical DEF, guides and stage logs apart
+from run times. Build ``full-g1`` carries on from the first of the two.
+
 The stage keys held the RTL files' absolute paths, so each clone's keys
 differed although the files were the same. They now take the paths relative
 to the checkout (commit 33b26a4), and two checkouts in two folders give one

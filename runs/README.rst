@@ -209,3 +209,47 @@ macros over the core.
      - 112,394
      - 16,790
      - ``10_eco_stage.rst``
+   * - repro-a
+     - 52a351c
+     - global route (clean clone, first build with the raw slice)
+     - +10.0 (flow, global-route estimate)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     - 111,894
+     -
+     - ``11_reproducible_build.rst``, ``12_clock_tree_and_scan.rst``
+   * - repro-b
+     - 52a351c
+     - global route (second clean clone, side by side with ``repro-a``)
+     - +10.0 (flow, global-route estimate)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     - 111,894
+     -
+     - ``11_reproducible_build.rst``
+   * - cts-t1
+     - 33b26a4
+     - clock tree stage on ``repro-a``'s placement
+     - not judged
+     -
+     - -3.1 (flow, FF, placement estimate)
+     -
+     - not run
+     -
+     -
+     - ``12_clock_tree_and_scan.rst``
+   * - repro-b2
+     - 33b26a4
+     - global route, from the clock tree stage on ``repro-b``'s placement
+     - +10.0 (flow, global-route estimate)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     - 112,519
+     -
+     - ``11_reproducible_build.rst``
