@@ -209,6 +209,21 @@ In func mode scan_en is held at 0 and the scan ports are timed at 200 ps so
 that they stay constrained. In shift mode the functional ports keep their
 budgets.
 
+The raw inputs now go to a register slice at the port, so raw_tvalid,
+raw_tuser, raw_tlast and raw_tdata load registers only. In the release 1.0
+layout (runs ``full-f3`` and ``eco-e6``) raw_tuser[1] reached
+``u_input.rows_left[11]`` through ten cells and 425 ps of logic, and met the
+450 ps budget only after the ECO stage's threshold swaps. No flow run has timed
+the slice yet, so the raw row of the table above rests on the release 1.0
+figures until one does.
+
+rgb_tready is unchanged. It is the output register's load enable and reaches
+113 register endpoints through at most eight cells. In release 1.0 its worst
+setup slack at SS was +1.0 ps on run ``full-f3``'s routed database and +70.2 ps
+after the ECO stage's swaps (run ``eco-e6``). So it met its 400 ps budget
+before the swaps with almost no margin, and a register slice on the RGB side
+is the fix if a later sign-off misses there.
+
 Resets
 ------
 
@@ -225,16 +240,16 @@ Pixel reset (pix_rst_n, on pix_clk):
 Edges                  Raw stream                          RGB stream
 =====================  ==================================  ====================================
 e0 and e1              a word taken here is dropped        a transfer completes normally
-after e1 to er + 1     raw_tready low                      rgb_tvalid, rgb_tuser and rgb_tlast
-                                                           low
-er + 2 on              raw_tready rises and the first      words follow as the new frame
-                       word can be taken at er + 2         leaves
+after e1 to er + 1     raw_tready low, so a word offered   rgb_tvalid, rgb_tuser and rgb_tlast
+                       at er + 1 is held                   low
+er + 2 on              raw_tready is high and the first    words follow as the new frame
+                       word is taken at er + 2             leaves
 =====================  ==================================  ====================================
 
-A pixel reset empties the pipeline, the output FIFO and the echo queue, and
-restores the configuration defaults. A frame in progress is abandoned, so the
-tone block sees it end early and must wait for the next rgb_tuser[0]. The
-statistics bus runs on untouched.
+A pixel reset empties the register slice at the raw port, the pipeline, the
+output FIFO and the echo queue, and restores the configuration defaults. A
+frame in progress is abandoned, so the tone block sees it end early and must
+wait for the next rgb_tuser[0]. The statistics bus runs on untouched.
 
 Fabric reset (fab_rst_n, on fab_clk):
 
@@ -275,23 +290,68 @@ rgb_tdata[35:16] zero, rgb_tuser equal to its raw_tuser and rgb_tlast equal to
 its raw_tlast. The tone block tells echoes from pixels by rgb_tuser[1]. Echoes
 keep the order of their words, follow every pixel of the frames that ended
 before the word was taken and precede the first pixel of every later frame.
-Four echoes can wait, and raw_tready stays low while four wait.
+Four echoes can wait, and raw_tready stays low while four wait. Every
+configuration word also holds raw_tready low for the two cycles after it, so a
+word sent inside a row costs the row three cycles.
+
+Raw stream timing
+-----------------
+
+The front end sees raw_tready fall only after a cycle in which it sent a word.
+With rgb_tready high that happens after a row's last pixel, after a
+configuration word, after every frame start and after the last pixel of each
+frame. With P = 1:
+
+==============================  ==============================================
+Word sent at edge t             Next word taken at
+==============================  ==============================================
+pixel inside a row              t + 1
+configuration word              t + 3, later while four echoes wait
+frame start between frames      t + 3
+column W-2 of the last row of   t + 3 when the word before it was sent two or
+a frame                         more cycles earlier, otherwise t + 1
+last pixel of a row             t + 8, so a gap of 7 cycles or more costs
+                                nothing
+last pixel of a frame           after the flush and the drain, about
+                                (4 + P) (W + 4 + P) + 40 cycles later
+                                (225 at W = 32, with or without raw_tlast,
+                                measured on the RTL of commit b533ca2)
+early frame start               after the frame in progress has been completed
+==============================  ==============================================
+
+So a frame costs the front end two cycles more than its pixels and gaps, all
+after pixel (0, 0). The block closes the port behind column W-2 of the last row
+only when that pixel follows a pause or a configuration word, and then the
+frame costs two cycles more, at most once per frame. The stop behind the last
+pixel costs nothing, because the flush follows it. A steady source never
+meets the stop behind column W-2, so the last row enters in W cycles like the
+others. In the testbench's workload run (W = 512, 16-cycle gaps) no output row
+leaves more than 528 cycles after the one before (``signoff`` bench run
+``slice-fix/bench2``).
+
+When the tone block holds rgb_tready low, the block still takes up to two
+words that it cannot use yet, and keeps them in order. A source that stops
+when raw_tready falls therefore needs no buffer of its own for the words it
+has already sent. No word of the next frame waits in the block through a
+frame's flush, whether or not the frame's last pixel carries raw_tlast.
 
 Line metadata and latency
 -------------------------
 
 The tone block carries line metadata through a matched delay. With rgb_tready
 high and a source that keeps its line period L (W pixels plus a gap G of at
-least 4 + P cycles), a pixel leaves (4 + P) L + 38 cycles after it was taken.
-At W = 512 and G = 16 this is 5 x 528 + 38 = 2,678 cycles, which is what the
-testbench's workload run measured in run ``full-f2``. The latency check
-(``make check-latency``) found the same 38 cycles over the line periods at
-widths 64 and 200. The specification allows up to (4 + P) L + 56 cycles, so a
-design change may still move the 38. In rows, the delay is 4 + P = 5 rows plus
-38 cycles.
+least 4 + P + 2 cycles), a pixel leaves 4 + P = 5 rows plus a few tens of
+cycles after it was taken at the port. In the testbench's workload run
+(W = 512, G = 16) the largest latency is 2,681 = 5 L + 41 cycles, against
+2,679 with the slice alone and 2,678 in release 1.0 (``signoff`` bench run
+``slice-fix/bench2``). The specification allows up to (4 + P) L + 56 cycles,
+so a design change may still move the 41.
 
-The last 4 + P rows of each frame leave earlier, because the flush rows that
-push them out follow at W + 4 + P cycles rather than W + G. A pause of the
+The latency check (``make check-latency``) measures 443 cycles at W = 64
+against 456 and 1,123 at W = 200 against 1,136 on the same RTL.
+
+The last 4 + P rows of each frame leave earlier, because the flush rows
+that push them out follow at W + 4 + P cycles rather than W + G. A pause of the
 source or a low rgb_tready cycle also shifts every later row. A fixed delay in
 cycles therefore fits only steady traffic, and we recommend counting rows on
 the RGB stream instead. rgb_tuser[0] marks pixel (0, 0) and rgb_tlast marks the

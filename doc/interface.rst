@@ -49,6 +49,11 @@ A word with raw_tuser[1] low is a pixel, with its value in raw_tdata[11:0];
 raw_tdata[15:12] is ignored. A word with raw_tuser[1] high is a configuration
 word.
 
+The raw port pins go to registers only. Every word is taken into a register
+slice of two words, and the engine uses it from there one cycle later at the
+earliest. The slice keeps the words in order, and raw_tready says whether it
+can take one more (see raw_tready below).
+
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
 
@@ -110,28 +115,69 @@ raw_tuser[0] in a frame    early frame start: the pixel is taken and held, the f
 =========================  =================================================================
 
 After each row, the engine needs 4 + P empty slots to finish the right border
-of the row in every unit. A 16-cycle gap gives them at full rate. With a
-shorter gap raw_tready falls after the row's last pixel until the missing slots
-have passed. After the last row of a frame, the engine runs 4 + P flush rows of
-its own and then keeps advancing until the frame's last pixel has entered the
-output FIFO. raw_tready is low meanwhile.
+of the row in every unit. raw_tready is low for 4 + P + 2 cycles after the
+row's last pixel, so a gap of at least 4 + P + 2 cycles (7 with P = 1) keeps
+the source at full rate, and a 16-cycle gap does so with room to spare. After
+the last row of a frame, the engine runs 4 + P flush rows of its own and then
+keeps advancing until the frame's last pixel has entered the output FIFO.
+raw_tready is low meanwhile.
 
 raw_tready
 ~~~~~~~~~~
 
-raw_tready is a register. It is low when any of these holds, and high
-otherwise:
+raw_tready is a register. During a pixel reset it follows the reset table
+below (low from the cycle after e1 until er + 1). Otherwise it falls only after
+an edge that took a word, for one of two reasons.
 
-- the pixel reset table below says so (from the cycle after e1 until er + 1);
-- the input buffer cannot take another word, because the advance enable has
-  been low;
-- the row just ended and the 4 + P border slots have not all passed;
-- the engine is padding, flushing or draining a frame;
-- four echoes wait.
+The first is a word that closes the port. These are a pixel with raw_tlast, a
+configuration word, any pixel with raw_tuser[0] (a frame start, inside a frame
+or between frames), and each pixel taken while the engine is at one of the
+last two columns of a frame's last row. raw_tready is then low for at least
+the next two edges, and it stays low until the engine has used the word and
+can take another. While raw_tready is high the slice's spare entry is empty,
+so the slice holds at most one word that the engine has not used. With the
+engine keeping up, the slice takes each word one edge before the engine uses
+it, and the last-row rule closes the port behind column W-1. Column W-2 closes
+it only when it enters an empty slice, for example right after a
+configuration word or a pause of the source. The port is closed behind the
+last pixel of every frame, with or without raw_tlast, and no word of the next
+frame waits in the slice through the flush. With rgb_tready high that is:
 
-Two of these conditions are seen through registers, so raw_tready can stay low
-up to two cycles after they end: after the fourth echo has left the queue, and
-after the frame's last pixel has entered the output FIFO.
+==================================  ==============================================================
+Word taken at edge t                raw_tready low at
+==================================  ==============================================================
+configuration word                  edges t + 1 and t + 2, and on until an echo leaves if four
+                                    echoes wait
+frame start between frames          edges t + 1 and t + 2
+column W-2 of a frame's last row,   edges t + 1 and t + 2
+when it entered an empty slice
+pixel with raw_tlast inside a       edges t + 1 to t + 4 + P + 2 (the border slots); the next
+frame                               word can be taken at edge t + 4 + P + 3
+last pixel of a frame               edge t + 1 until the flush and drain have ended
+early frame start                   edge t + 1 until the frame in progress has been completed and
+                                    its last pixel has entered the output FIFO
+==================================  ==============================================================
+
+The second is a word that the engine cannot use at once, because its input
+buffer is full (the advance enable has been low) or it is in the border slots
+after a long row. The slice takes that word and the one after it, and then
+raw_tready is low until the engine has used the older of the two.
+
+For example, with P = 1 and rgb_tready high, let the last pixel of a row be
+taken at edge t and the next row follow at once. raw_tready is low at edges
+t + 1 to t + 7, and the first pixel of the next row is taken at edge t + 8, so
+the row took its width plus 7 cycles. A configuration word taken in the middle
+of a row at edge t holds the next pixel until edge t + 3, and so does a frame
+start between frames.
+
+At full rate the rule costs each frame two cycles at the port, behind pixel
+(0, 0), and the last row enters in W cycles like every other row. When column
+W-2 enters an empty slice, its stop costs two more cycles, at most once per
+frame. The last pixel's stop costs nothing, because the flush follows it.
+
+Conditions inside the engine are seen through registers, so raw_tready can stay
+low up to three cycles after they end: after the fourth echo has left the
+queue, and after the frame's last pixel has entered the output FIFO.
 
 RGB stream
 ----------
@@ -155,10 +201,14 @@ Throughput and latency
 With rgb_tready high, the engine takes one pixel per cycle. A 512-pixel row
 followed by a 16-cycle gap takes 528 cycles in and 528 cycles out. With a
 steady source, a pixel leaves at most (4 + P) line periods plus 56 cycles after
-the cycle in which it was taken, where a line period is the source's time for
-one row including its gap. The bound rests on the rows that follow the pixel:
-a pixel can leave only once the next 4 + P rows (or the flush rows) have
-entered, so a pause of the source delays it by the pause.
+the cycle in which it was taken at the port, where a line period is the
+source's time for one row including its gap. The bound rests on the rows that
+follow the pixel: a pixel can leave only once the next 4 + P rows (or the flush
+rows) have entered, so a pause of the source delays it by the pause.
+
+A steady source never meets the stop behind column W-2 of a frame's last row.
+That pixel follows column W-3 at the next edge, so it does not enter an empty
+slice, and the last row enters in W cycles like the others.
 
 Statistics bus
 --------------
@@ -184,15 +234,16 @@ edge e0               a raw word taken here is dropped; an RGB transfer complete
                       normally
 edge e1               a raw word taken here is dropped; an RGB transfer completes
                       normally; the pixel logic is cleared
-after e1 until er+1   raw_tready and rgb_tvalid are low
-after er+1            raw_tready rises when the engine can take a word; the first
-                      word can be taken at edge er + 2
+after e1 until er+1   raw_tready and rgb_tvalid are low, so a word offered at edge
+                      er + 1 is held
+after er+1            raw_tready is high; the first word is taken at edge er + 2
 ====================  ===========================================================
 
-A pixel reset restores the configuration defaults, empties the pipeline, the
-output FIFO and the echo queue, and drops every word in flight. A frame that
-was in progress is abandoned: the next pixel with raw_tuser[0] starts a frame.
-The statistics bus is not disturbed. The shortest reset is one cycle low.
+A pixel reset restores the configuration defaults, empties the register slice
+at the port, the pipeline, the output FIFO and the echo queue, and drops every
+word in flight. A frame that was in progress is abandoned: the next pixel with
+raw_tuser[0] starts a frame. The statistics bus is not disturbed. The shortest
+reset is one cycle low.
 
 Fabric reset:
 
@@ -223,6 +274,11 @@ early frame start during a short or long row      the early start wins: the row 
                                                   the frame completed
 rgb_tready low during the flush                   the flush and drain wait for the advance
                                                   enable; raw_tready stays low
+rgb_tready low in the middle of a row             the slice takes up to two words that the
+                                                  engine cannot use yet, then raw_tready falls;
+                                                  no word is lost
+pixel reset while words wait in the slice         the words are dropped; raw_tready follows the
+                                                  reset table
 echo ready while the FIFO is full                 the echo waits for room; pixels keep order
 pixel reset against a raw transfer                the word is dropped (edges e0 and e1)
 pixel reset against an RGB transfer               the transfer completes; later words are gone

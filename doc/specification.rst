@@ -49,7 +49,51 @@ each, 11.6% under the limit.
 The RTL is frozen at commit 0e705b9, which carries the register clones and
 the output resets that the first runs to the clock tree called for. After the
 freeze an RTL change needs a reason from a report, a review or a failing test,
-and the runs record it.
+and the runs record it. These are the changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change
+     - Reason
+     - Effect at the ports
+   * - Register slice of two words at the raw stream port, in front of the
+       input unit's framing (``u_input.u_slice``, ``dms_raw_slice``)
+     - The release 1.0 sign-off timing report. The worst setup path at SS ran
+       from raw_tuser[1] to ``u_input.rows_left[11]``, with ten cells and
+       425 ps of logic behind the 450 ps input budget. It met at +10.4 ps only
+       after the ECO stage had swapped 116 cells to LVT, and before the swaps
+       45 endpoints failed, all fed from raw_tvalid and raw_tuser. With the
+       slice the port pins load registers only.
+     - One cycle more latency (2,679 cycles in the sustained workload).
+       raw_tready is low for 4 + P + 2 cycles after a row end instead of
+       4 + P, so rows need a gap of 4 + P + 2 cycles for full rate, and it is
+       low for two cycles after each configuration word. Two framing cases
+       still let a word wait in the slice, which the next change closes.
+   * - The slice closes the port behind every frame start, not only one
+       inside an open frame, and behind each pixel that the input unit takes
+       in the last two columns of a frame's last row (``frame_ending``). The
+       first version, commit b533ca2, used the last six columns.
+     - The testbench's raw_slice run (design review row A3). A frame start
+       right behind a frame's first pixel got past the slice, because the
+       unit's frame state lagged the port by a cycle, and the first pixel
+       after it left 792 cycles after its transfer at the port against a
+       bound of 296. A last row that ended at column W-1 without raw_tlast
+       let the next frame's start into the slice, and it left after 503
+       cycles. The six-column rule closed both cases but held columns W-5 to
+       W-2 of every last row for two cycles. Output rows 9 and 10 of the
+       workload run left 536 cycles apart against 528, and in the line_gaps
+       and raw_slice runs a few pixels missed the testbench's latency bound
+       by one cycle (row A5). Two columns are enough, because while
+       raw_tready is high the slice holds at most one word that the unit has
+       not taken.
+     - raw_tready is low for two cycles after every frame start, so a frame
+       costs two cycles more at full rate. Column W-2 of a frame's last row
+       closes the port only when it enters an empty slice, which costs two
+       more cycles, and the stop behind column W-1 overlaps the flush. Rows
+       leave 528 cycles apart in the workload run, and its latency grows from
+       2,679 to 2,681 cycles (``signoff`` bench run ``slice-fix/bench2``).
 
 Pixel processing
 ----------------
@@ -279,7 +323,7 @@ its line delay. A window unit's R column slots are part of its budget.
 ===============  ==================================================  ======  ======
 Unit             Job                                                 Rows    Cycles
 ===============  ==================================================  ======  ======
-input            AXI4-Stream slave, configuration, framing, flush    0       2
+input            register slice, configuration, framing, flush       0       3
 line store       raw store, 5x5 window, colour map, four copies      2       5
 estimators       four directional candidates (R, G, B)               0       5
 conversion       four lanes to (L, a, b)                             0       8
@@ -290,10 +334,11 @@ cleanup (each)   3x3 medians of R-G and B-G                          1       6
 output           FIFO, AXI4-Stream master, echo                      0       2
 ===============  ==================================================  ======  ======
 
-With P = 2 the budget is 50 cycles of the 56 allowed, and with the chosen
-P = 1 it is 44. The units as built take fewer cycles than their budgets (the
-window units need only their R column slots and one register), and the
-sustained workload measures 2,678 cycles of latency against the bound of
+With P = 2 the budget is 51 cycles of the 56 allowed, and with the chosen
+P = 1 it is 45. The input unit's third cycle is the register slice at the
+port. The units as built take fewer cycles than their budgets (the window
+units need only their R column slots and one register), and the sustained
+workload measures 2,679 cycles of latency against the bound of
 5 x 528 + 56 = 2,696. Every pixel leaves ``(4 + P)`` line periods after it
 entered plus at most 56 cycles, where a line period is the time the source
 takes for one line (528 cycles for 512 pixels and a 16-cycle gap).

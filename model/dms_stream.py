@@ -3,7 +3,8 @@
 Follows the interface specification, sections "Raw stream" and "RGB stream". The
 input is the list of raw words in the order they are taken; the output is the
 pixel words in order and the echo words in order, each echo with the range of
-pixel positions it may take in the output stream.
+pixel positions it may take in the output stream, and the positions of the
+input words that are the last two pixels of a frame's last row.
 """
 
 from dataclasses import dataclass, field
@@ -32,6 +33,7 @@ class Result:
     pixels: list = field(default_factory=list)
     echoes: list = field(default_factory=list)
     frames: list = field(default_factory=list)
+    ending: list = field(default_factory=list)
 
 
 def apply(config, word):
@@ -112,8 +114,10 @@ def run(words, passes=2):
             if word.last:
                 discarding = False
             continue
-        row.append(word.data & 0xFFF)
         width = active["width"]
+        if len(frame) == active["height"] - 1 and len(row) >= width - 2:
+            result.ending.append(index - 1)
+        row.append(word.data & 0xFFF)
         if len(row) == width or word.last:
             if len(row) == width and not word.last:
                 discarding = True

@@ -171,10 +171,11 @@ module dms_input #(
   logic        queue_tail;
   logic [14:0] queue [2];
 
-  // The last six pixels of a frame pass the slice one at a time. The slice runs up to four
-  // words ahead of the unit here, so it stops right behind the frame's last pixel even when
+  // The slice closes the port behind a pixel taken in the last two columns of a frame's last
+  // row. With raw_tready high the spare entry is empty, so the slice holds at most one word that
+  // the unit has not taken, and the port closes right behind the frame's last pixel even when
   // that pixel ends its row without raw_tlast and the flush follows.
-  assign frame_ending = (state == ACCEPT) & last_row & (columns_left < 10'd6);
+  assign frame_ending = (state == ACCEPT) & last_row & (columns_left < 10'd2);
 
   logic [2:0]  state_next;
   logic        held_next;

@@ -2,7 +2,7 @@
 // pins load registers only, and raw_tready is a register. A word waits in the output entry
 // until the input unit takes it, and a word that arrives while the output entry is held goes
 // to the spare entry, with raw_tready low until the spare has moved on. After a word that can
-// stop the unit (a row end, a configuration word, a frame start) and after each of the last
+// stop the unit (a row end, a configuration word, a frame start) and after the last two
 // pixels of a frame, raw_tready stays low until the unit has taken the word and is ready
 // again, so that no word taken at the port waits in the slice through a gap, a flush or a
 // full echo queue.

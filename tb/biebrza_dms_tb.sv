@@ -118,6 +118,7 @@ module biebrza_dms_tb;
   // run options
   bit          check_latency = 1'b0;
   bit          check_rows = 1'b0;
+  bit          steady_sink = 1'b0;
   bit          random_ready = 1'b0;
   bit          random_idles = 1'b0;
   int          watchdog = 0;
@@ -140,6 +141,23 @@ module biebrza_dms_tb;
   bit          row_continues = 1'b0;
   int          raw_hold_left = 0;
   int          refused = 0;
+  int          refused_run = 0;
+  int          refused_most = 0;
+
+  // raw port, as the register slice behind it shows there
+  bit          port_known = 1'b0;
+  bit          ready_before = 1'b0;
+  int          take_edge = -1000;
+  int          stop_edge = -1000;
+  int          config_edge = -1000;
+  bit          last_take_stops = 1'b0;
+  int          starts_taken = 0;
+  int          endings_taken = 0;
+  int          second_last_closes = 0;
+  int          first_held = 0;
+  int          fabric_first_offers = 0;
+  int          fabric_first_takes = 0;
+  int          misses = 0;
 
   // sink
   bit          sink_active = 1'b0;
@@ -154,7 +172,9 @@ module biebrza_dms_tb;
   logic [38:0] held_word = '0;
   int          row_end_out = -1;
   int          line_cycles = 0;
+  int          line_row = 0;
   int          latency_cycles = 0;
+  int          segment_latency = 0;
 
   // pixel reset, with e0 the first edge that samples pix_rst_n low and er the first that samples it high
   int          reset_left = 0;
@@ -186,6 +206,24 @@ module biebrza_dms_tb;
     $finish;
     forever @(negedge pix_clk);
   endtask
+
+  // A check that records its failure and lets the run go on, so that one run shows every case
+  // that misses. The run still ends in BENCH FAIL.
+  task automatic miss(string message);
+    misses++;
+    if (misses <= 20)
+      $display("at pix_clk edge %0d (%s, pixels out %0d of %0d, words in %0d of %0d): MISS %s", edges, segment_name,
+               pixels_out, pixel_count, source_index, word_count, message);
+  endtask
+
+  // The slice closes the port behind a row end, a configuration word, any frame start and the
+  // last two pixels of a frame's last row. The second-to-last closes it only when it was taken
+  // into an empty slice, which with rgb_tready high means that the edge before took no word.
+  function automatic bit closes_port(logic [31:0] word, int ending, bit into_empty);
+    if (word[18] || word[17] || word[16]) return 1'b1;
+    if (!word[30]) return 1'b0;
+    return ending > 1 || into_empty;
+  endfunction
 
   function automatic string show_word(logic [38:0] word);
     return $sformatf("R %03h G %03h B %03h tuser %b tlast %b", word[35:24], word[23:12], word[11:0], word[37:36],
@@ -223,6 +261,8 @@ module biebrza_dms_tb;
     source_offer = 1'b0;
     configs_taken = 0;
     pixels_taken = 0;
+    starts_taken = 0;
+    endings_taken = 0;
     line_period = 0;
     row_end_in = -1000;
     row_continues = 1'b0;
@@ -237,6 +277,7 @@ module biebrza_dms_tb;
     column_index = 0;
     held = 1'b0;
     row_end_out = -1;
+    segment_latency = 0;
   endtask
 
   // source
@@ -260,7 +301,7 @@ module biebrza_dms_tb;
       end
       index++;
     end
-    gap = index + 1 < word_count ? int'(raw_word(index + 1)[30:20]) : 0;
+    gap = index + 1 < word_count ? int'(raw_word(index + 1)[29:20]) : 0;
     return width + (gap > BORDER ? gap : BORDER);
   endfunction
 
@@ -268,7 +309,7 @@ module biebrza_dms_tb;
     logic [31:0] word;
     if (source_index >= word_count) return;
     word = raw_word(source_index);
-    source_idle = int'(word[30:20]);
+    source_idle = int'(word[29:20]);
     if (random_idles && next_random() % 5 == 0) source_idle += 1 + int'(next_random() % 6);
     if (word[31]) events++;
   endfunction
@@ -317,8 +358,21 @@ module biebrza_dms_tb;
 
   task automatic take_source(logic [18:0] word);
     int target;
+    bit into_empty;
     target = int'(edges) + 1;
     source_offer = 1'b0;
+    into_empty = (check_rows || steady_sink) && take_edge != target - 1;
+    take_edge = target;
+    if (source_poison) begin
+      last_take_stops = word[18] || word[17] || word[16];
+    end else begin
+      if (word[17:16] == 2'b01) endings_taken = 0;
+      if (raw_word(source_index)[30]) endings_taken++;
+      last_take_stops = closes_port(raw_word(source_index), endings_taken, into_empty);
+      if (raw_word(source_index)[30] && endings_taken == 1 && into_empty) second_last_closes++;
+    end
+    if (last_take_stops) stop_edge = target;
+    if (word[17]) config_edge = target;
     if (source_poison) begin
       poison_taken++;
       if (poison_index == 0) poison_index = 1;
@@ -331,7 +385,10 @@ module biebrza_dms_tb;
     if (word[17]) begin
       configs_taken++;
     end else begin
-      if (word[16]) line_period = frame_period(source_index);
+      if (word[16]) begin
+        line_period = frame_period(source_index);
+        starts_taken++;
+      end
       if (pixels_taken < MAX_PIXELS) begin
         taken_edge[pixels_taken] = target;
         deadline[pixels_taken] = target + BORDER * line_period + SLACK;
@@ -373,12 +430,16 @@ module biebrza_dms_tb;
       if (pixels_out >= pixels_taken) fail($sformatf("pixel %0d left before it was taken", pixels_out));
       latency = target - taken_edge[pixels_out];
       if (latency > latency_cycles) latency_cycles = latency;
+      if (latency > segment_latency) segment_latency = latency;
       if (target > deadline[pixels_out])
-        fail($sformatf("frame %0d row %0d column %0d left %0d cycles after it was taken, bound %0d", frame_index,
-                       row_index, column_index, latency, deadline[pixels_out] - taken_edge[pixels_out]));
+        miss($sformatf("frame %0d row %0d column %0d left %0d cycles after it was taken at the port, bound %0d",
+                       frame_index, row_index, column_index, latency, deadline[pixels_out] - taken_edge[pixels_out]));
     end
     if (expected[38]) begin
-      if (row_end_out >= 0 && target - row_end_out > line_cycles) line_cycles = target - row_end_out;
+      if (row_end_out >= 0 && target - row_end_out > line_cycles) begin
+        line_cycles = target - row_end_out;
+        line_row = row_index;
+      end
       row_end_out = target;
       row_index++;
       column_index = 0;
@@ -449,6 +510,8 @@ module biebrza_dms_tb;
   task automatic tick();
     bit          taken;
     bit          exempt;
+    bit          in_reset;
+    int          after;
     logic [18:0] word;
     @(negedge pix_clk);
     edges++;
@@ -470,6 +533,24 @@ module biebrza_dms_tb;
       reset_next_name = "";
     end
 
+    // Outside a pixel reset, raw_tready falls only at an edge that took a word, and it is low at
+    // the two edges after a word that closes the port. The reset at e1 drops a word taken at e0
+    // or e1.
+    in_reset = reset_e0 >= 0 && int'(edges) >= reset_e0 + 1 && (reset_er < 0 || int'(edges) <= reset_er + 1);
+    if (reset_e0 >= 0 && int'(edges) == reset_e0 + 1) begin
+      stop_edge = -1000;
+      config_edge = -1000;
+    end
+    if (port_known && !in_reset) begin
+      if (ready_before && raw_tready !== 1'b1 && take_edge != int'(edges))
+        fail("raw_tready fell after an edge that took no word");
+      if (raw_tready !== 1'b0 && (int'(edges) == stop_edge || int'(edges) == stop_edge + 1))
+        miss($sformatf("raw_tready high at edge %0d after a word that closes the port",
+                       int'(edges) + 1 - stop_edge));
+    end
+    if (reset_er >= 0 && int'(edges) == reset_er + 1) port_known = 1'b1;
+    ready_before = raw_tready === 1'b1;
+
     // pixel reset for the next edge
     if (reset_left > 0) begin
       if (pix_rst_n) begin
@@ -485,20 +566,35 @@ module biebrza_dms_tb;
 
     drive_sink(exempt);
 
-    // rows must run at full rate, apart from the border slots after each row
+    // Rows run at full rate, apart from the border slots after each row and two cycles after each
+    // other word that closes the port. The unit takes a row end one edge after the port and is
+    // ready again 4 + P slots later. The port opens one edge after that, so it is closed at edges
+    // 1 to 4 + P + 2 after the row end.
     if (check_rows && source_active && !reset_busy) begin
-      if (int'(edges) + 1 <= row_end_in + BORDER && raw_tready !== 1'b0)
-        fail($sformatf("raw_tready high %0d cycles after a row end, inside the %0d border slots",
-                       int'(edges) + 1 - row_end_in, BORDER));
-      if (row_continues && int'(edges) + 1 == row_end_in + BORDER + 1 && raw_tready !== 1'b1)
-        fail("raw_tready still low after the border slots of a row");
+      after = int'(edges) + 1 - row_end_in;
+      if (after >= 1 && after <= BORDER + 2 && raw_tready !== 1'b0)
+        fail($sformatf("raw_tready high at edge %0d after a row end, inside the %0d border slots", after, BORDER));
+      if (row_continues && after == BORDER + 3 && raw_tready !== 1'b1)
+        fail($sformatf("raw_tready still low at edge %0d after a row end", after));
+      if (int'(edges) + 1 == config_edge + 3 && configs_taken - echoes_out <= 3 && raw_tready !== 1'b1)
+        fail("raw_tready still low at edge 3 after a configuration word, with room in the echo queue");
     end
 
     drive_source(taken, word);
     if (check_rows && source_offer && !taken && !source_poison && !word[17] && !word[16] &&
-        int'(edges) + 1 > row_end_in + BORDER)
-      fail("raw_tready low inside a frame with rgb_tready high");
-    if (source_offer && !taken && word[17]) refused++;
+        int'(edges) + 1 > row_end_in + BORDER + 2 && int'(edges) + 1 > stop_edge + 2)
+      fail("raw_tready low for a pixel inside a row with rgb_tready high");
+    if (reset_er >= 0 && int'(edges) + 1 == reset_er + 1 && source_offer && !source_poison) begin
+      if (taken) fail("raw word taken at edge er + 1 of a pixel reset");
+      first_held++;
+    end
+    if (source_offer && !taken && word[17]) begin
+      refused++;
+      refused_run++;
+      if (refused_run > refused_most) refused_most = refused_run;
+    end else begin
+      refused_run = 0;
+    end
     if (taken) take_source(word);
     if (raw_hold_left > 0) raw_hold_left--;
   endtask
@@ -536,6 +632,7 @@ module biebrza_dms_tb;
     if (rgb_tvalid !== 1'b0) fail("rgb_tvalid high after the end of the expected stream");
     if (raw_tready !== 1'b1) fail("raw_tready low with the engine idle");
     $display("%s: %0d words in, %0d pixels and %0d echoes out", segment_name, word_count, pixels_out, echoes_out);
+    if (check_latency) $display("%s: largest latency %0d cycles", segment_name, segment_latency);
   endtask
 
   task automatic start(string name, int limit);
@@ -593,10 +690,11 @@ module biebrza_dms_tb;
     check_rows = 1'b1;
     start("workload", 16000);
     finish_segment();
-    if (line_cycles > 528) fail($sformatf("output rows %0d cycles apart, more than 528", line_cycles));
     $display("FIGURE line_cycles %0d", line_cycles);
     $display("FIGURE latency_cycles %0d", latency_cycles);
     $display("FIGURE cleanup_passes %0d", PASSES);
+    if (line_cycles > 528)
+      fail($sformatf("output rows %0d and %0d are %0d cycles apart, more than 528", line_row - 1, line_row, line_cycles));
   endtask
 
   task automatic run_backpressure();
@@ -635,9 +733,13 @@ module biebrza_dms_tb;
     start("config", 12000);
     wait_event(1);
     refused = 0;
+    refused_most = 0;
     while (source_index < word_count && raw_word(source_index)[17]) tick();
-    if (refused == 0) fail("seven configuration words taken back to back while the echo queue holds four");
-    $display("configuration burst refused for %0d cycles", refused);
+
+    // Each configuration word closes the port for two cycles, so a longer wait is the full echo queue.
+    if (refused_most <= 2)
+      fail("seven configuration words in a row inside a frame, and none waited for the echo queue");
+    $display("configuration burst refused for %0d cycles, at most %0d for one word", refused, refused_most);
     finish_segment();
   endtask
 
@@ -655,13 +757,13 @@ module biebrza_dms_tb;
     // one cycle low in mid-traffic
     wait_event(1);
     if (pixels_out <= 256 || rgb_tvalid !== 1'b1) fail("pixel traffic not flowing before the mid-traffic reset");
-    pixel_reset_alone(1, 1'b1, 1);
+    pixel_reset_alone("pixel_reset", 1, 1'b1, 1);
 
     // during an input pause
     wait_event(1);
     wait_cycles(20);
     if (pixels_out != 256) fail("first frame incomplete before the reset in the input pause");
-    pixel_reset_alone(5, 1'b0, 2);
+    pixel_reset_alone("pixel_reset", 5, 1'b0, 2);
 
     // during a full-FIFO stall, with echoes still queued
     wait_event(1);
@@ -674,7 +776,7 @@ module biebrza_dms_tb;
       end
     end
     if (echoes_out >= configs_taken) fail("no echo waiting when the stall reset starts");
-    pixel_reset_alone(3, 1'b1, 3);
+    pixel_reset_alone("pixel_reset", 3, 1'b1, 3);
     ready_held_low = 1'b0;
     finish_segment();
     if (fab_resets_done != 1) fail("fab_rst_n asserted after the start of the run");
@@ -682,17 +784,29 @@ module biebrza_dms_tb;
 
   // The statistics bus must be compared in each cycle around the reset, and the next segment's
   // first word taken at edge er + 2.
-  task automatic pixel_reset_alone(int cycles, bit poisoned, int next_segment);
+  task automatic pixel_reset_alone(string name, int cycles, bit poisoned, int next_segment);
     int compared_before;
     int edges_before;
     compared_before = stat_compared;
     edges_before = int'(edges);
-    pixel_reset(cycles, poisoned, "pixel_reset", next_segment);
+    pixel_reset(cycles, poisoned, name, next_segment);
     if (stat_compared - compared_before < int'(edges) - edges_before - 1)
       fail($sformatf("statistics bus compared in %0d of %0d cycles around the pixel reset",
                      stat_compared - compared_before, int'(edges) - edges_before));
     if (raw_first_accesses != next_segment)
       fail("no raw transfer at edge er + 2, the first edge after the pixel reset");
+  endtask
+
+  // The pixel side of the first pix_clk edge after edge er of each fabric reset.
+  task automatic watch_fabric_release();
+    forever begin
+      @(posedge fab_rst_n);
+      @(posedge fab_clk);
+      @(negedge pix_clk);
+      #(period_ns / 4.0);
+      if (raw_tvalid) fabric_first_offers++;
+      if (raw_tvalid && raw_tready) fabric_first_takes++;
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -731,6 +845,113 @@ module biebrza_dms_tb;
     finish_segment();
   endtask
 
+  // register slice at the raw port
+
+  // Index in the segment's pixel stream of the first pixel of frame 'count'
+  function automatic int frame_first_pixel(int count);
+    int found;
+    found = 0;
+    for (int index = 0; index < pixel_count; index++) begin
+      if (expected_pixels[index + 1][36]) found++;
+      if (found == count) return index;
+    end
+    return pixel_count;
+  endfunction
+
+  // A frame start inside a frame closes the port until the frame in progress is complete and the
+  // held pixel has started the next. So the word after it is taken only once at most 17 pixels of
+  // the completed frame are still inside (the output FIFO and the output register).
+  task automatic early_start_stall(int count);
+    int index;
+    int first;
+    int taken_at;
+    wait_event(count);
+    index = source_index;
+    while (source_index == index) tick();
+    taken_at = take_edge;
+    first = frame_first_pixel(starts_taken);
+    while (source_index == index + 1 && source_index < word_count) tick();
+    $display("frame start inside a frame at edge %0d, next word at edge %0d, %0d of the %0d pixels before it out",
+             taken_at, take_edge, pixels_out, first);
+    if (pixels_out + 17 < first)
+      miss($sformatf("word after a frame start inside a frame taken %0d edges later, with %0d of %0d pixels out",
+                     take_edge - taken_at, pixels_out, first));
+  endtask
+
+  // A fabric reset in mid-row leaves the port alone: a word is offered at the first pix_clk edge
+  // after edge er, and it is taken there.
+  task automatic fabric_reset_in_row(int cycles);
+    int offers_before;
+    int takes_before;
+    int done_before;
+    offers_before = fabric_first_offers;
+    takes_before = fabric_first_takes;
+    done_before = fab_resets_done;
+    fab_reset_cycles = cycles;
+    fab_reset_request++;
+    while (fab_resets_done == done_before) tick();
+    wait_cycles(3);
+    if (fabric_first_offers != offers_before + 1 || fabric_first_takes != takes_before + 1)
+      fail($sformatf("fabric reset of %0d cycles: %0d words offered and %0d taken at the first pix_clk edge after it",
+                     cycles, fabric_first_offers - offers_before, fabric_first_takes - takes_before));
+  endtask
+
+  task automatic run_raw_slice();
+    int low;
+    check_latency = 1'b1;
+    check_rows = 1'b1;
+    start("raw_slice", 30000);
+    fork
+      watch_pixel_side();
+      watch_fabric_release();
+    join_none
+
+    // segment 0: rows back to back, configuration words inside rows, then fabric resets in mid-row
+    wait_event(1);
+    fabric_reset_in_row(1);
+    wait_event(2);
+    fabric_reset_in_row(2);
+
+    // a pixel reset at a row end, with a word offered while the port is closed
+    wait_event(3);
+    check_latency = 1'b0;
+    check_rows = 1'b0;
+    random_ready = 1'b1;
+    pixel_reset_alone("raw_slice", 1, 1'b0, 1);
+
+    // segment 1: random rgb_tready and input idles, then rgb_tready held low until the slice is
+    // full, and a pixel reset that drops the two words in it
+    random_idles = 1'b1;
+    wait_event(1);
+    ready_held_low = 1'b1;
+    low = 0;
+    while (low < 30) begin
+      tick();
+      low = raw_tready ? 0 : low + 1;
+      if (source_index >= word_count) fail("the source ran out before rgb_tready low filled the slice");
+    end
+    if (last_take_stops) fail("the slice holds a word that closes the port, not two pixels, before the reset");
+    random_ready = 1'b0;
+    random_idles = 1'b0;
+    pixel_reset_alone("raw_slice", 2, 1'b0, 2);
+    ready_held_low = 1'b0;
+
+    // segment 2: frame starts inside a frame, then the second-to-last pixel of a frame into an empty
+    // slice, rgb_tready high
+    steady_sink = 1'b1;
+    early_start_stall(1);
+    early_start_stall(2);
+    finish_segment();
+
+    // segment 3: a last row without raw_tlast and the next frame at once, latency from the port
+    check_latency = 1'b1;
+    pixel_reset_alone("raw_slice", 1, 1'b1, 3);
+    finish_segment();
+    $display("largest latency %0d cycles", latency_cycles);
+    if (first_held != 4) fail($sformatf("a word held at edge er + 1 after %0d of 4 pixel resets", first_held));
+    if (second_last_closes == 0) fail("no second-to-last pixel of a frame entered an empty slice with rgb_tready high");
+  endtask
+
   task automatic run_line_gaps();
     check_latency = 1'b1;
     check_rows = 1'b1;
@@ -756,9 +977,11 @@ module biebrza_dms_tb;
       "fabric_reset": run_fabric_reset();
       "line_gaps":    run_line_gaps();
       "defaults":     run_defaults();
+      "raw_slice":    run_raw_slice();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     if (stat_compared < int'(edges) / 2) fail($sformatf("statistics bus compared in only %0d cycles", stat_compared));
+    if (misses > 0) fail($sformatf("%0d checks missed", misses));
     $display("FIGURE cycles %0d", edges);
     if (!failed && !stat_failed) $display("BENCH PASS");
     $finish;

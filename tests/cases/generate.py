@@ -163,10 +163,11 @@ class Stream:
         return [entry[0] for entry in self.entries]
 
 
-def encode_input(entry):
+def encode_input(entry, ending):
     word, idle, drain, event = entry
-    assert 0 <= idle < 2048
-    return word.data | word.user << 16 | word.last << 18 | int(drain) << 19 | idle << 20 | int(event) << 31
+    assert 0 <= idle < 1024
+    return (word.data | word.user << 16 | word.last << 18 | int(drain) << 19 | idle << 20 | int(ending) << 30
+            | int(event) << 31)
 
 
 def write_case(folder, name, stream, segment=0, complete=True):
@@ -183,7 +184,8 @@ def write_case(folder, name, stream, segment=0, complete=True):
             assert entry[0].user & 2 and echo.earliest == echo.latest, f"{name}: drain check on word {index}"
     stem = folder / f"{name}_{segment}"
     lines = [HEADER, f"{len(stream.entries):08x}"]
-    lines += [f"{encode_input(entry):08x}" for entry in stream.entries]
+    ending = set(result.ending)
+    lines += [f"{encode_input(entry, index in ending):08x}" for index, entry in enumerate(stream.entries)]
     pathlib.Path(f"{stem}_in.hex").write_text("\n".join(lines) + "\n")
     lines = [HEADER, f"{len(result.pixels):010x}"]
     lines += [f"{last << 38 | user << 36 | data:010x}" for data, user, last in result.pixels]
@@ -480,13 +482,87 @@ def line_gaps(rng, folder):
     write_case(folder, "line_gaps", stream)
 
 
+def raw_slice(rng, folder):
+    def image(height, width):
+        # distinct values, so a word that the slice loses, repeats or swaps changes the image
+        values = rng.sample(range(4096), height * width)
+        return [values[y * width:(y + 1) * width] for y in range(height)]
+
+    # segment 0, rgb_tready high: rows back to back, so the first pixel of each row waits for the
+    # port after the row end; configuration words inside rows; fabric resets in mid-row; a pixel
+    # reset at a row end while the next row's first word is offered
+    stream = Stream(rng)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    stream.frame(image(8, 32), gap=0)
+    inserts = {
+        (2, 10): lambda s: s.config(4, 0x0155),
+        (5, 20): lambda s: (s.config(5, 0x0AAA), s.config(6, 0x1555, last=1)),
+    }
+    stream.frame(image(8, 32), inserts=inserts)
+    stream.frame(image(8, 32), gap=0, events=[(1, 4), (4, 4)])
+    raw = image(8, 32)
+    stream.frame(raw[:3], gap=0)
+    stream.row(raw[3], events=[0])
+    write_case(folder, "raw_slice", stream, 0, complete=False)
+
+    # segment 1, random rgb_tready and input idles: configuration words alone and in a burst inside
+    # rows, short and long rows, a frame start in mid-row, then rgb_tready held low in mid-row
+    stream = Stream(rng)
+    stream.config(WIDTH, 40)
+    stream.config(HEIGHT, 9)
+    inserts = {
+        (1, 0): lambda s: s.config(PHASE, phase_value(1, 2)),
+        (3, 17): lambda s: (s.config(4, 0x0011), s.config(5, 0x0022), s.config(6, 0x0033)),
+        (6, 39): lambda s: s.config(ENABLE, 0b0),
+    }
+    stream.frame(image(9, 40), gap=0, inserts=inserts)
+    raw = image(9, 40)
+    tail = image(1, 6)[0]
+    stream.row(raw[0], start=True)
+    stream.row(raw[1][:25])
+    # the pixels after column 39 wait in the slice through the border slots, and are dropped
+    stream.row(raw[2] + tail)
+    stream.row(raw[3], idle=3)
+    stream.row(raw[4][:12], last=False)
+    stream.frame(image(9, 40), gap=0)
+    stream.frame(image(9, 40), gap=0, events=[(8, 20)])
+    write_case(folder, "raw_slice", stream, 1, complete=False)
+
+    # segment 2, rgb_tready high: a frame start in mid-row, and one right behind the first pixel
+    # of a frame, which makes that a frame of one pixel; then a configuration word right before
+    # the second-to-last pixel of a frame, so that this pixel enters an empty slice
+    stream = Stream(rng)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    raw = image(8, 32)
+    stream.frame(raw[:3])
+    stream.row(raw[3][:12], last=False, idle=GAP)
+    stream.frame(image(8, 32), events=[(0, 0)])
+    stream.pixel(rng.randrange(4096), start=1)
+    stream.frame(image(8, 32), inserts={(7, 30): lambda s: s.config(7, 0x0266)}, events=[(0, 0)])
+    stream.config(4, 0x0444, idle=400, drain=True)
+    write_case(folder, "raw_slice", stream, 2)
+
+    # segment 3, rgb_tready high: the last row of a frame ends at column W-1 without raw_tlast and
+    # the next frame starts at once
+    stream = Stream(rng)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    for y, row in enumerate(image(8, 32)):
+        stream.row(row, start=y == 0, last=y < 7, idle=0 if y == 0 else GAP)
+    stream.frame(image(8, 32))
+    stream.config(4, 0x0555, idle=400, drain=True)
+    write_case(folder, "raw_slice", stream, 3)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the case files")
     folder = parser.parse_args().out
     folder.mkdir(parents=True, exist_ok=True)
     cases = (workload, backpressure, stripe32, frame_idle, config, framing, pixel_reset, fabric_reset, line_gaps,
-             defaults)
+             defaults, raw_slice)
     for index, case in enumerate(cases):
         for stale in folder.glob(f"{case.__name__}_*.hex"):
             stale.unlink()
