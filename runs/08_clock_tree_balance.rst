@@ -60,23 +60,23 @@ builder's own root nets. Wire length on clock nets in 6_final.odb:
 
 ::
 
-[INFO ORD-0030] Using 2 thread(s).
-clock nets 2440, with a non-default rule 210
-leaf nets (1960, driving a flop or clock gate = leaf)
-  M2      12670.4 um   41.0%
-  M3      12847.8 um   41.6%
-  M4       4391.6 um   14.2%
-  M5        658.5 um    2.1%
-  M6        301.0 um    1.0%
-  all     30869.4 um
-trunk nets (480, driving a flop or clock gate = leaf)
-  M2        116.9 um    0.6%
-  M3        411.3 um    2.2%
-  M4       9107.7 um   49.5%
-  M5       7829.3 um   42.5%
-  M6        940.6 um    5.1%
-  M7          3.5 um    0.0%
-  all     18409.2 um
+    [INFO ORD-0030] Using 2 thread(s).
+    clock nets 2440, with a non-default rule 210
+    leaf nets (1960, driving a flop or clock gate = leaf)
+      M2      12670.4 um   41.0%
+      M3      12847.8 um   41.6%
+      M4       4391.6 um   14.2%
+      M5        658.5 um    2.1%
+      M6        301.0 um    1.0%
+      all     30869.4 um
+    trunk nets (480, driving a flop or clock gate = leaf)
+      M2        116.9 um    0.6%
+      M3        411.3 um    2.2%
+      M4       9107.7 um   49.5%
+      M5       7829.3 um   42.5%
+      M6        940.6 um    5.1%
+      M7          3.5 um    0.0%
+      all     18409.2 um
 
 M2 and M3 have 46 and 36 ohm/um against 19 on M5, but the leaf nets average 16 um, so this costs a
 few picoseconds at a leaf and does not show in the comparison above.

@@ -26,15 +26,15 @@ libraries.
 
 On run ``full-f3``'s placed database (trial ``cts-f3``):
 
-=====================================  ==========  ==========
-Figure                                 before      after
-=====================================  ==========  ==========
-register clock pins on trunk nets      3           0
-worst TT register clock slew, estimate 68.9 ps     34.7 ps
-own clock tree check                   FAIL, skew  PASS, skew
-                                       0.163 ns    0.149 ns
-hold buffers of the tree stage         8,423       4,323
-=====================================  ==========  ==========
+========================================  ==========  ==========
+Figure                                    before      after
+========================================  ==========  ==========
+register clock pins on trunk nets         3           0
+worst TT register clock slew, estimate    68.9 ps     34.7 ps
+own clock tree check                      FAIL, skew  PASS, skew
+                                          0.163 ns    0.149 ns
+hold buffers of the tree stage            8,423       4,323
+========================================  ==========  ==========
 
 We did not trace why the hold buffer count fell by half in that trial.
 
@@ -107,3 +107,18 @@ worst SI slew at SS, placement estimate     283.5 ps      224.3 ps      217.6 ps
 
 The two trial placements on ``full-f3``'s floorplan gave byte-identical
 databases.
+
+Late gated branches
+-------------------
+
+The tree stage balances only gates whose flops are early, by delay stages
+ahead of the gate. In the first build of commit b533ca2 (run ``full-h1``,
+global route only in this session) a different placement gave gated means
+from 522.5 to 579.6 ps against the free tree's 534.0, 0 pix_clk port
+registers over 50 ps from their mean (worst 41.6 ps), and 12,062 hold buffers
+in the tree stage, against 6,089 in ``cts-t1``. A trial that first delayed the
+free tree's root to the latest gated branch (trial ``cts-t2``, two BUFx2
+stages) narrowed the gated means to 565.6 to 583.3 ps around the free tree's
+574.6, but put in 14,051 hold buffers and left 7 port registers over 50 ps
+from their mean (worst 56.5 ps), so it was not kept. Where the hold misses of
+such a tree come from is still open.

@@ -253,3 +253,36 @@ macros over the core.
      - 112,519
      -
      - ``11_reproducible_build.rst``
+   * - full-g1
+     - 33b26a4 (ECO files of 0f558eb)
+     - ECO stage; nothing to wire after one threshold swap
+     - +5.2 (ECO stage, SS, sign-off's terms)
+     - 0
+     - +3.0 (ECO stage, FF)
+     - 0
+     - 0 after the router; sign-off not run
+     - 113,102
+     - 16,849
+     - ``14_full_flow_g1.rst``
+   * - eco-g1t
+     - 33b26a4 (ECO files of 0f558eb)
+     - ECO stage on a copy of ``full-g1`` with a trial buffer; wiring step routed
+     - +5.2 (ECO stage, SS)
+     - 0
+     - +3.0 (ECO stage, FF)
+     - 0
+     - 0 after the router; sign-off DRC not ended
+     - 113,103
+     -
+     - ``13_eco_route.rst``
+   * - cts-t2
+     - b533ca2 (trial hook, not committed)
+     - clock tree stage with the free tree delayed to the latest gated branch
+     - not judged
+     -
+     - not judged (14,051 hold buffers)
+     -
+     - not run
+     -
+     -
+     - ``12_clock_tree_and_scan.rst``
