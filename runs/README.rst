@@ -286,3 +286,14 @@ macros over the core.
      -
      -
      - ``12_clock_tree_and_scan.rst``
+   * - full-h1
+     - b533ca2
+     - global route (clean clone; the six-column slice rule, since replaced)
+     - +10.0 (flow, global-route estimate)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     - 109,886
+     -
+     - ``12_clock_tree_and_scan.rst``
