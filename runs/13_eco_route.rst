@@ -136,8 +136,9 @@ The two columns are on different databases (``full-f3`` and ``full-g1``) and
 thread counts (8 and 12). The whole stage took 32 minutes with a peak of
 27.5 GB, and its verdict passed: setup +5.2 ps at SS and hold +4.5, +4.8 and
 +3.0 ps at SS, TT and FF after the route, as before the change. Sign-off's
-DRC and routing checks on the trial's database were started but had not
-ended when this record was written, so the trial's DRC is not known. The
+routing check passed on the trial's database (``signoff run --only
+drc,routing``, 6 of 6 items, 1,522 s). Its DRC had checked 24 of 120 windows
+when this record was written, so the trial's DRC is not known. The
 markers of the former call on the full block were never read by rule and
 layer, since the only tries that reached them stopped before the router wrote
 its report.
