@@ -59,20 +59,26 @@ proc eco_route_wiring {route_args rerouted} {
   # on workers of 14 gcells, since a worker's set-up is most of a pass. Passes that visit only
   # workers with markers (ripup mode 0) then clear what it left. The step_dr arguments are worker
   # size, offset, maze end iteration, DRC cost, marker cost, fixed shape cost, marker decay, ripup
-  # mode and guide following.
-  detailed_route {*}$route_args -no_pin_access -single_step_dr
-  drt::step_dr 14 0 3 8 32 8 0.95 3 true
-  puts "ECO route: [drt::detailed_route_num_drvs] violations after the pass that routes the new wiring"
-  set offsets {-2 -5 0 -3 -1 -4 -6}
-  for {set pass 0} {$pass < [llength $offsets] && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-    drt::step_dr 7 [lindex $offsets $pass] 8 8 32 8 0.95 0 true
-    puts "ECO route: [drt::detailed_route_num_drvs] violations after repair pass [expr {$pass + 1}]"
-  }
-  set markers [drt::detailed_route_num_drvs]
-  drt::step_end
+  # mode and guide following. The rules go back on their nets also when the router stops, since
+  # the stage may then rip up more nets and route again.
+  set failed [catch {
+    detailed_route {*}$route_args -no_pin_access -single_step_dr
+    drt::step_dr 14 0 3 8 32 8 0.95 3 true
+    puts "ECO route: [drt::detailed_route_num_drvs] violations after the pass that routes the new wiring"
+    set offsets {-2 -5 0 -3 -1 -4 -6}
+    for {set pass 0} {$pass < [llength $offsets] && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+      drt::step_dr 7 [lindex $offsets $pass] 8 8 32 8 0.95 0 true
+      puts "ECO route: [drt::detailed_route_num_drvs] violations after repair pass [expr {$pass + 1}]"
+    }
+    set markers [drt::detailed_route_num_drvs]
+    drt::step_end
+  } message options]
 
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
+  }
+  if {$failed} {
+    return -options $options $message
   }
   return $markers
 }
