@@ -31,12 +31,20 @@ clock tree                             77 branch buffers moved to their loads, 2
 global route                           no overflow (18.2% of resources); setup
                                        +10.0 ps, hold +15.0 ps; 1,121 more hold
                                        buffers; 112,519 cells
-detailed route                         25,821 violations after the first pass, 0
-                                       after the seventh; 103 minutes, 41.9 GB peak;
+detailed route                         violations after each pass 25,821,
+                                       2,713, 1,376, 40, 6, 6 and 0; 103 minutes, 41.9 GB peak;
                                        671,024 um of wire, 1,046,911 vias
 final                                  113,102 cells besides fill and taps, 16,849
                                        um2 of standard cells
 =====================================  =============================================
+
+Lines from the global placement and clock tree logs::
+
+    [INFO FLW-0729] Longest scan hop 99.9 um, to u_scorer.s2_carry\[72\]$_DFF_P_/SI. 35 of 19732 hops over 50 um buffered, and 14 more scan inputs over 224 ps.
+    [INFO FLW-0757] 77 clock buffers moved toward their loads, centre up to 153.8 um away before and 34.4 um after
+    [INFO FLW-0758] 109 hold stages on scan inputs that repair left under the 15 ps margin, 0 left
+    [INFO FLW-0752] 0 register clock pins on non-leaf clock nets
+    [INFO FLW-0755] clock slew at TT, placement estimate: worst 41.1 ps at 19739 register clock pins (u_scorer.out_counts[4]$_DFF_P_/CLK), 18.9 ps of margin to 60 ps, 0 over it
 
 ECO stage
 ---------
