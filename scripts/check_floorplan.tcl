@@ -66,9 +66,11 @@ proc unit_macro {token} {
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow netlist.tcl]
 
+# Scan loads below a net, through buffers and through the hold delay cells (HB*) that placement
+# and the tree stage put behind the scan input ports.
 proc scan_loads {net} {
   set found {}
-  foreach entry [net_tree $net] {
+  foreach entry [net_tree $net {^(BUF|HB)}] {
     foreach load [lindex $entry 1] {
       if {[string match *dbBTerm* $load]} {
         lappend found $load
