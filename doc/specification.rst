@@ -94,6 +94,15 @@ and the runs record it. These are the changes since the freeze:
        more cycles, and the stop behind column W-1 overlaps the flush. Rows
        leave 528 cycles apart in the workload run, and its latency grows from
        2,679 to 2,681 cycles (``signoff`` bench run ``slice-fix/bench2``).
+   * - Register copies in the slice: ``spare_open`` enables the spare
+       entry's 19 registers in place of raw_tready, and ``spare_select``
+       steers the output entry's 19 registers in place of ``spare_valid``.
+     - The fanout report of the release build ``rel-a`` (``make signoff`` at
+       commit 1c4d667): raw_tready drove 41 leaf loads and ``spare_valid``
+       40, against the requirement that no register drives more than 32
+       loads after cloning. Both registers came with the slice.
+     - None. Each copy equals its original in every cycle, so timing at the
+       ports, latency and throughput stay as they were.
 
 Pixel processing
 ----------------

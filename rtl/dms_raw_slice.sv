@@ -29,6 +29,8 @@ module dms_raw_slice (
   logic [18:0] spare_word;
   logic        boundary;
   logic        boundary_next;
+  logic        spare_open;
+  logic        spare_select;
 
   assign take = raw_tvalid & raw_tready;
 
@@ -52,14 +54,14 @@ module dms_raw_slice (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {out_tlast, out_tuser, out_tdata} <= spare_valid ? spare_word : {raw_tlast, raw_tuser, raw_tdata};
+      {out_tlast, out_tuser, out_tdata} <= spare_select ? spare_word : {raw_tlast, raw_tuser, raw_tdata};
     end
   end
 
   // The spare entry copies the port in every cycle while it is empty, rather than on a
   // transfer, so that raw_tvalid does not reach its 19 load enables.
   always_ff @(posedge clk) begin
-    if (raw_tready) begin
+    if (spare_open) begin
       spare_word <= {raw_tlast, raw_tuser, raw_tdata};
     end
   end
@@ -69,5 +71,11 @@ module dms_raw_slice (
     boundary <= boundary_next;
     raw_tready <= ~reset & ~spare_next & ~boundary_next;
   end
+
+  // Copies that keep raw_tready and spare_valid within 32 loads: spare_open enables the 19
+  // spare registers in place of raw_tready, and spare_select steers the 19 output registers
+  // in place of spare_valid. Each equals its original in every cycle.
+  (* keep *) always_ff @(posedge clk) spare_open <= ~reset & ~spare_next & ~boundary_next;
+  (* keep *) always_ff @(posedge clk) spare_select <= spare_next;
 
 endmodule
