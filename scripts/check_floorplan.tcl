@@ -447,7 +447,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unchained == 0}] "scan: $unchained flops on no chain"
 result [expr {$off_enable == 0}] "scan: $off_enable scan flops or clock gates with SE off scan_en"
-result [expr {$chains > 0}] [format "scan: %d pixel chains, longest %d flops (%.0f%% spare)" \
+result [expr {$chains > 0 && $longest > 0}] [format "scan: %d pixel chains, longest %d flops (%.0f%% spare)" \
   $chains $longest [expr {100.0 * ($chain_limit - $longest) / $chain_limit}]]
 
 # routing layers: settings and supply stripes
