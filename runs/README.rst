@@ -297,3 +297,26 @@ macros over the core.
      - 109,886
      -
      - ``12_clock_tree_and_scan.rst``
+   * - rel-a
+     - 1c4d667
+     - ``make signoff RECORD=1`` from a clean checkout, through sign-off and
+       the hand-off; the project's fanout check failed
+     - +11.9 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 after the router
+     - 114,242 (last legalisation at global route)
+     - 17,138 (after placement)
+     - ``15_release_build_rel_a.rst``
+   * - rel-b
+     - 1c4d667
+     - global route (second clean clone, for the stage hashes)
+     - +0.6 (flow, global-route estimate)
+     -
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     - 114,242
+     -
+     - ``15_release_build_rel_a.rst``
