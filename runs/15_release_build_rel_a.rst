@@ -8,14 +8,14 @@ for detailed routing, ``SIGNOFF_JOBS=6``). It was meant as the release build
 of release 1.1. Run ``rel-b`` is a second clean clone of the same commit,
 built beside it with ``make global-route``.
 
-The build started at 18:31 UTC on 21 December 2026, beside ``rel-b``
+The build ran from 18:31 UTC on 21 December to 00:16 on 22 December 2026, beside ``rel-b``
 until global route and beside a clean ``.ci/run`` during synthesis and
 placement.
 
 Result
 ------
 
-``signoff run`` ended in a verdict not yet written at this commit. Two of the project's own checks failed
+``signoff run`` ended in SIGNOFF PASS. Two of the project's own checks failed
 in ``make check-all``, and ``make handoff`` stopped at its fanout report, so
 release 1.1 is not declared on this build:
 
@@ -145,7 +145,38 @@ swap, and the stage logged::
 Sign-off
 --------
 
-The sign-off run was still in its DRC windows at this commit. Its slack, electrical, clocks, equivalence, gatesim, routing, LVS, IR and power checks had passed.
+``signoff run`` in both modes at every corner took 75 minutes beside the
+project's checks and the hand-off, most of it in DRC, and ended::
+
+    SIGNOFF PASS biebrza_dms: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone that has no locked limits beside
+it; ``signoff run --only lock`` on the same files in the working checkout
+passed. Its figures (``runs/signoff.csv`` renewed by this run):
+
+==================================  ==========================================
+Figure                              ``rel-a``
+==================================  ==========================================
+setup at SS / TT / FF               +11.9 / +166.8 / +236.0 ps
+hold at SS / TT / FF                +5.9 / +4.1 / +3.1 ps, both modes
+shift mode setup at SS              +6,493.6 ps
+worst TT clock slew at a register   38.0 ps (limit 60)
+port skew, pix_clk                  40.7 ps (limit 50)
+clock skew                          78.1 ps
+electrical                          no violation
+IR drop                             1.98% (12.4 mV)
+power at SS on the workload         121.3 mW
+DRC                                 0 beyond a stock block's; 73,494 markers
+                                    in 16 rules that stock blocks break too
+routing                             0 violations, 671,046 um, 1,054,429 vias
+placed cells, cell area             114,818, 16,972.5 um2 (58.6% utilisation)
+bench, gatesim                      16 of 16, 24 of 24
+mutants                             96.7% and 95% (29 of 30, 19 of 20)
+coverage                            99.8% of lines, 99.26% of branches
+==================================  ==========================================
+
+``signoff run --release`` was not run, since the fanout miss keeps the build
+from being a release.
 
 Hand-off
 --------

@@ -305,9 +305,9 @@ macros over the core.
      - 0
      - +3.1 (sign-off, FF)
      - 0
-     - 0 after the router
-     - 114,242 (last legalisation at global route)
-     - 17,138 (after placement)
+     - 0 beyond a stock block's (sign-off PASS)
+     - 114,818
+     - 16,972
      - ``15_release_build_rel_a.rst``
    * - rel-b
      - 1c4d667
