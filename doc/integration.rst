@@ -361,9 +361,9 @@ row end after the frame start.
 Power
 -----
 
-The sign-off power of run ``eco-e6`` is taken at SS on the activity of the
-testbench's workload run, averaged over its whole 11,162 ns. This includes the
-first 2,678 cycles, in which no pixel has left yet, and the drain after the
+The sign-off power of run ``rel-a`` is taken at SS on the activity of the
+testbench's workload run, averaged over its whole 11,167 ns. This includes the
+first 2,681 cycles, in which no pixel has left yet, and the drain after the
 last input row, so it is an average over filling, full rate and draining rather
 than a full-rate figure.
 
@@ -371,10 +371,10 @@ than a full-rate figure.
 Group                      Power (mW)
 =========================  ==========
 clock network              25.6
-registers                  29.0
-combinational logic        16.4
+registers                  28.9
+combinational logic        16.6
 SRAM macros                50.3
-total                      121.2
+total                      121.3
 =========================  ==========
 
 Leakage is 1.6 mW of the total. At 0.63 V the total is about 192 mA on each
