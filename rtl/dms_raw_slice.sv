@@ -29,6 +29,7 @@ module dms_raw_slice (
   logic [18:0] spare_word;
   logic        boundary;
   logic        boundary_next;
+  logic        ready_next;
   logic        spare_open;
   logic        spare_select;
 
@@ -42,6 +43,8 @@ module dms_raw_slice (
   // A stopping word has passed on once the slice is empty and the unit ready.
   assign boundary_next = ~reset & ((take & (raw_tlast | (|raw_tuser) | frame_ending))
                                    | (boundary & (out_tvalid | ~out_tready)));
+
+  assign ready_next = ~reset & ~spare_next & ~boundary_next;
 
   // Output entry
   always_ff @(posedge clk) begin
@@ -69,13 +72,13 @@ module dms_raw_slice (
   always_ff @(posedge clk) begin
     spare_valid <= spare_next;
     boundary <= boundary_next;
-    raw_tready <= ~reset & ~spare_next & ~boundary_next;
+    raw_tready <= ready_next;
   end
 
   // Copies that keep raw_tready and spare_valid within 32 loads: spare_open enables the 19
   // spare registers in place of raw_tready, and spare_select steers the 19 output registers
   // in place of spare_valid. Each equals its original in every cycle.
-  (* keep *) always_ff @(posedge clk) spare_open <= ~reset & ~spare_next & ~boundary_next;
+  (* keep *) always_ff @(posedge clk) spare_open <= ready_next;
   (* keep *) always_ff @(posedge clk) spare_select <= spare_next;
 
 endmodule
