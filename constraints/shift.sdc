@@ -10,8 +10,12 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# Every scan flop takes SI and every clock gate is held open while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes SI while the chains shift. The case analysis holds the scan flops' SE pins at 1
+# and leaves scan_en itself free: OpenSTA passes no clock edge through an ICGx1 whose SE is held at 1,
+# so with scan_en held the flops behind the clock gates would be unclocked. scan_en still opens every
+# gate, and is timed to the gates' SE pins below.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == SE"]
 
 # boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -33,11 +37,10 @@ source /opt/signoff/sdc.tcl
 set pixel [at_mean_arrival pix_clk]
 set fabric [at_mean_arrival fab_clk]
 
-# scan enable, shared by both domains
+# scan enable: of its loads only the clock gates' SE pins are left free, and every clock gate is in the
+# pixel domain, so it is timed on pix_clk
 set_input_delay {*}$pixel -max 3000 [get_ports scan_en]
 set_input_delay {*}$pixel -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # pixel chains
 set_input_delay {*}$pixel -max 3000 [get_ports {scan_pix_in[*]}]

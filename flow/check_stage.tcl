@@ -7,14 +7,6 @@ puts "Reading constraints [file tail $::env(CHECK_SDC)]"
 read_sdc $::env(CHECK_SDC)
 puts "Constraints read"
 
-# OpenSTA passes no clock edge through a gate whose SE is held at 1, so the gated registers would be
-# left untimed in shift mode. This session holds the scan flops' SE at 1 instead and leaves the gates' free.
-if {$::env(CHECK_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-    -filter "lib_pin_name == SE"]
-}
-
 set block [ord::get_db_block]
 set failures 0
 proc miss {text} {

@@ -2,10 +2,13 @@
 // classified in the cycle the unit takes it from the slice: configuration words go to the
 // pending registers and queue an echo, pixels are framed into rows of the active width,
 // and the unit adds the padding, the border gap after each row, the flush rows and the
-// drain itself. Slots wait in a two-entry queue that the pipeline empties by one on every
-// advance, so a word taken while the advance enable falls is kept. The slot valid and the
-// pattern phase leave in several register copies, each for its own share of the loads
-// behind them.
+// drain itself. A row that the unit makes (a flush row, or a zero row that completes a frame
+// cut short by an early start) begins one line period after the row before it, the period
+// being the cycles between the starts of the frame's last two rows from the port, so that
+// every row of a steady frame leaves the same number of cycles after it entered. Slots wait
+// in a two-entry queue that the pipeline empties by one on every advance, so a word taken
+// while the advance enable falls is kept. The slot valid and the pattern phase leave in
+// several register copies, each for its own share of the loads behind them.
 module dms_input #(
   parameter int CLEANUP_PASSES = 2
 ) (
@@ -15,6 +18,7 @@ module dms_input #(
   input  logic                      reset,
   input  logic                      config_reset,
   input  logic                      phase_reset,
+  input  logic                      pix_rst_n,
   input  logic                      scan_en,
   input  logic [15:0]               raw_tdata,
   input  logic [1:0]                raw_tuser,
@@ -40,6 +44,9 @@ module dms_input #(
 
   localparam int BORDER = 4 + CLEANUP_PASSES;
 
+  // Line periods are counted to 4,095 cycles; a longer one paces the unit's rows at 4,095.
+  localparam int PERIOD_BITS = 12;
+
   // Register slice at the port
   logic [15:0] slice_tdata;
   logic [1:0]  slice_tuser;
@@ -51,6 +58,7 @@ module dms_input #(
   dms_raw_slice u_slice (
     .clk        (clk),
     .reset      (reset),
+    .pix_rst_n  (pix_rst_n),
     .raw_tdata  (raw_tdata),
     .raw_tuser  (raw_tuser),
     .raw_tlast  (raw_tlast),
@@ -164,6 +172,10 @@ module dms_input #(
   logic [2:0]  gap_left;
   logic [2:0]  flush_left;
   logic [2:0]  echoes;
+  logic        first_column;
+  logic [PERIOD_BITS-1:0] line_count;
+  logic [PERIOD_BITS-1:0] line_period;
+  logic        paced;
 
   logic [1:0]  queue_count;
   logic        queue_head;
@@ -190,6 +202,9 @@ module dms_input #(
   logic [2:0]  gap_left_next;
   logic [2:0]  flush_left_next;
   logic [2:0]  echoes_next;
+  logic        first_column_next;
+  logic [PERIOD_BITS-1:0] line_count_next;
+  logic [PERIOD_BITS-1:0] line_period_next;
   logic [1:0]  queue_count_next;
   logic        ready_next;
 
@@ -231,6 +246,8 @@ module dms_input #(
     last_row_next = last_row;
     gap_left_next = gap_left;
     flush_left_next = flush_left;
+    first_column_next = first_column;
+    line_period_next = line_period;
 
     push = 1'b0;
     push_slot = {1'b1, 1'b0, last_column, 12'd0};
@@ -275,9 +292,10 @@ module dms_input #(
         end
       end
 
-      // zero pixels to the end of the row, or a flush row
+      // zero pixels to the end of the row, or a row of the unit's own, which waits for its line
+      // period before its first pixel
       FILL: begin
-        if (room) begin
+        if (room & (~first_column | paced)) begin
           push = 1'b1;
           if (last_column) begin
             row_end = 1'b1;
@@ -314,6 +332,11 @@ module dms_input #(
     if (step) begin
       columns_left_next = columns_left - 10'd1;
       last_column_next = columns_left == 10'd1;
+      first_column_next = 1'b0;
+      // a row from the port begins: the cycles since the row before are the line period
+      if (first_column & (state == ACCEPT)) begin
+        line_period_next = line_count;
+      end
     end
 
     if (row_end) begin
@@ -321,6 +344,7 @@ module dms_input #(
       gap_left_next = 3'(BORDER - 1);
       columns_left_next = width - 10'd1;
       last_column_next = 1'b0;
+      first_column_next = 1'b1;
       if (rows_done) begin
         flush_left_next = flush_left - 3'd1;
       end else begin
@@ -354,6 +378,17 @@ module dms_input #(
       last_column_next = 1'b0;
       rows_left_next = start_height - 13'd1;
       last_row_next = 1'b0;
+      first_column_next = 1'b0;
+      line_period_next = '0;
+    end
+
+    // Cycles since the last row began, from 1 in the cycle after its first pixel
+    if (start | (step & first_column)) begin
+      line_count_next = PERIOD_BITS'(1);
+    end else if (&line_count) begin
+      line_count_next = line_count;
+    end else begin
+      line_count_next = line_count + PERIOD_BITS'(1);
     end
 
     echoes_next = echoes + {2'b00, take_config} - {2'b00, echo_release};
@@ -390,6 +425,11 @@ module dms_input #(
     last_row <= last_row_next;
     gap_left <= gap_left_next;
     flush_left <= flush_left_next;
+    first_column <= first_column_next;
+    line_count <= line_count_next;
+    line_period <= line_period_next;
+    // a row of the unit's own may begin in the next cycle
+    paced <= line_count_next >= line_period_next;
     if (hold) begin
       held_data <= slice_tdata[11:0];
       held_last <= slice_tlast;

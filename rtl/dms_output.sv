@@ -4,11 +4,14 @@
 // dropped. In an advancing cycle without a pixel the oldest echo is pushed
 // instead. rgb_tready loads the output register directly; the advance enable sees
 // a read only through the registered occupancy, one cycle later. Reset [0] clears the
-// FIFO and the output register, reset [1] the frame window and the echo queue.
+// FIFO and the output register, reset [1] the frame window and the echo queue. pix_rst_n
+// from the port also clears rgb_tvalid, rgb_tuser and rgb_tlast, so that they are low from
+// the edge that samples the reset low (e0), one edge ahead of the reset copies.
 module dms_output (
   input  logic        clk,
   input  logic        advance,
   input  logic [1:0]  reset,
+  input  logic        pix_rst_n,
   input  logic [12:0] height,
   input  logic        in_valid,
   input  logic        in_sof,
@@ -203,20 +206,24 @@ module dms_output (
 
   always_ff @(posedge clk) begin
     if (reset[0]) begin
-      rgb_tvalid <= 1'b0;
       occupancy <= '0;
     end else begin
       occupancy <= occupancy + {4'd0, push} - {4'd0, read};
-      if (load) begin
-        rgb_tvalid <= available;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset[0] | ~pix_rst_n) begin
+      rgb_tvalid <= 1'b0;
+    end else if (load) begin
+      rgb_tvalid <= available;
     end
   end
 
   // rgb_tuser and rgb_tlast load low when no word is available, so they are never unknown
   // after a reset and stay low while rgb_tvalid is low
   always_ff @(posedge clk) begin
-    if (reset[0]) begin
+    if (reset[0] | ~pix_rst_n) begin
       {rgb_tlast, rgb_tuser} <= '0;
     end else if (load) begin
       {rgb_tlast, rgb_tuser} <= head[WORD-1:36] & {3{available}};

@@ -5,10 +5,12 @@
 // stop the unit (a row end, a configuration word, a frame start) and after the last two
 // pixels of a frame, raw_tready stays low until the unit has taken the word and is ready
 // again, so that no word taken at the port waits in the slice through a gap, a flush or a
-// full echo queue.
+// full echo queue. raw_tready takes pix_rst_n from the port as well as the reset copy, so it
+// is low from the edge that samples the reset low (e0), one edge ahead of the copy.
 module dms_raw_slice (
   input  logic        clk,
   input  logic        reset,
+  input  logic        pix_rst_n,
   input  logic [15:0] raw_tdata,
   input  logic [1:0]  raw_tuser,
   input  logic        raw_tlast,
@@ -30,6 +32,7 @@ module dms_raw_slice (
   logic        boundary;
   logic        boundary_next;
   logic        ready_next;
+  logic        open_next;
   logic        spare_open;
   logic        spare_select;
 
@@ -45,6 +48,9 @@ module dms_raw_slice (
                                    | (boundary & (out_tvalid | ~out_tready)));
 
   assign ready_next = ~reset & ~spare_next & ~boundary_next;
+
+  // No word is taken at the edge after e0, while the reset copy is still on its way.
+  assign open_next = ready_next & pix_rst_n;
 
   // Output entry
   always_ff @(posedge clk) begin
@@ -72,13 +78,13 @@ module dms_raw_slice (
   always_ff @(posedge clk) begin
     spare_valid <= spare_next;
     boundary <= boundary_next;
-    raw_tready <= ready_next;
+    raw_tready <= open_next;
   end
 
   // Copies that keep raw_tready and spare_valid within 32 loads: spare_open enables the 19
   // spare registers in place of raw_tready, and spare_select steers the 19 output registers
   // in place of spare_valid. Each equals its original in every cycle.
-  (* keep *) always_ff @(posedge clk) spare_open <= ready_next;
+  (* keep *) always_ff @(posedge clk) spare_open <= open_next;
   (* keep *) always_ff @(posedge clk) spare_select <= spare_next;
 
 endmodule
