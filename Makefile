@@ -39,7 +39,8 @@ coverage:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-test: model-check stripe-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative
+test: model-check stripe-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative \
+	check-latency-pacing-negative
 
 
 include flow/flow.mk

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Latency of biebrza_dms at stripe widths other than 512, held to (4 + P) line periods plus 56 cycles."""
+"""Latency of biebrza_dms against (4 + P) line periods plus 56 cycles, its spread over the rows of a steady frame,
+and the cycles that a frame's end takes."""
 
 import argparse
 import re
+import shutil
 import sys
 import time
+from collections import namedtuple
 from concurrent.futures import ThreadPoolExecutor
 from functools import partial
 from pathlib import Path
@@ -17,6 +20,15 @@ fail = partial(check_common.fail, CHECK)
 
 SLACK_CYCLES = 56
 TOP = "rtl/biebrza_dms.sv"
+
+# frames of the row check and of the frame-end figures
+PACING_WIDTH = 512
+PACING_ROWS = 16
+FRAME_END_WIDTHS = (32, 512)
+FRAME_END_ROWS = 16
+FRAME_END_GAP = 16
+
+Frame = namedtuple("Frame", "passes width rows gap echo")
 
 TESTBENCH = """\
 // Latency testbench written by scripts/check_latency.py
@@ -81,7 +93,10 @@ module latency_tb;
   integer          cycle_limit;
   integer          index;
   integer          cycle;
+  integer          pixels_in;
   integer          pixels_out;
+  reg              ready;
+  reg              reopened;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus) || !$value$plusargs("words=%d", words)
@@ -98,15 +113,25 @@ module latency_tb;
     repeat (4) @(negedge pix_clk);
     rgb_tready = 1'b1;
 
-    // Each transfer is logged with the index of the rising edge that makes it.
+    // Each transfer and each change of raw_tready is logged with the index of the rising edge that
+    // sees it. The run goes on until every pixel has left and the port is open again after the last.
     index = 0;
+    pixels_in = 0;
     pixels_out = 0;
-    for (cycle = 0; cycle < cycle_limit && pixels_out < pixels; cycle = cycle + 1) begin
+    ready = 1'b0;
+    reopened = 1'b0;
+    for (cycle = 0; cycle < cycle_limit && !(pixels_out == pixels && reopened); cycle = cycle + 1) begin
       raw_tvalid = index < words && !source[index][19];
       {raw_tlast, raw_tuser, raw_tdata} = index < words ? source[index][18:0] : 19'd0;
       #0.25;
+      if (raw_tready !== ready) begin
+        $display("READY %0d %b", cycle, raw_tready);
+        ready = raw_tready;
+      end
+      if (pixels_in == pixels && raw_tready) reopened = 1'b1;
       if (raw_tvalid && raw_tready) begin
         $display("IN %0d %b %b", cycle, raw_tuser, raw_tlast);
+        if (!raw_tuser[1]) pixels_in = pixels_in + 1;
         index = index + 1;
       end else if (index < words && source[index][19]) begin
         index = index + 1;
@@ -117,7 +142,7 @@ module latency_tb;
       end
       @(negedge pix_clk);
     end
-    if (pixels_out < pixels) $write("TIMEOUT");
+    if (pixels_out < pixels || !reopened) $write("TIMEOUT");
     else $write("DONE");
     $display(" after %0d cycles, %0d of %0d words in, %0d of %0d pixels out", cycle, index, words, pixels_out,
              pixels);
@@ -134,36 +159,49 @@ def parameter_default(text, name):
     return int(match.group(1))
 
 
-def stimulus(width, rows, gap):
+def set_passes(source, passes):
+    top = source / TOP
+    text, count = re.subn(r"(parameter\s+int\s+CLEANUP_PASSES\s*=\s*)\d+", rf"\g<1>{passes}", top.read_text())
+    if count != 1:
+        fail(f"no default for parameter CLEANUP_PASSES in {TOP}")
+    top.write_text(text)
+
+
+def stimulus(frame):
     """Return the raw entries of one frame and the number of configuration words among them.
 
     The frame is flat grey, because the latency follows the framing alone and a frame without edges
-    simulates about three times faster. A word of select 4 (echo only) takes the last gap cycle
-    after row 1, so its echo leaves among the pixels.
+    simulates about three times faster. With echo set, a word of select 4 (echo only) takes the last
+    gap cycle after row 1, so its echo leaves among the pixels.
     """
     idle = 1 << 19
     config = 0b10 << 16
-    entries = [config | 0 << 13 | width, config | 1 << 13 | rows]
-    for row in range(rows):
-        for column in range(width):
+    entries = [config | 0 << 13 | frame.width, config | 1 << 13 | frame.rows]
+    inside = frame.echo and frame.gap > 0
+    for row in range(frame.rows):
+        for column in range(frame.width):
             start = 1 << 16 if (row, column) == (0, 0) else 0
-            last = 1 << 18 if column == width - 1 else 0
+            last = 1 << 18 if column == frame.width - 1 else 0
             entries.append(last | start | 0x800)
-        gap_entries = [idle] * gap
-        if row == 1 and gap > 0:
+        gap_entries = [idle] * frame.gap
+        if row == 1 and inside:
             gap_entries[-1] = config | 4 << 13 | 0x0A5
         entries.extend(gap_entries)
-    return entries, 3 if gap > 0 else 2
+    return entries, 3 if inside else 2
 
 
 def parse(text):
-    transfers = {"IN": [], "OUT": []}
+    transfers = {"IN": [], "OUT": [], "READY": []}
     for line in text.splitlines():
         fields = line.split()
-        if len(fields) == 4 and fields[0] in transfers:
+        if len(fields) == 4 and fields[0] in ("IN", "OUT"):
             if not (fields[1].isdigit() and re.fullmatch(r"[01]{2}", fields[2]) and fields[3] in ("0", "1")):
                 return None
             transfers[fields[0]].append((int(fields[1]), int(fields[2], 2), int(fields[3])))
+        elif fields[:1] == ["READY"]:
+            if len(fields) != 3 or not fields[1].isdigit() or fields[2] not in ("0", "1"):
+                return None
+            transfers["READY"].append((int(fields[1]), int(fields[2])))
     return transfers
 
 
@@ -171,8 +209,9 @@ def line_period(row_ends):
     return max((later - earlier for earlier, later in zip(row_ends, row_ends[1:])), default=0)
 
 
-def judge(width, rows, configs, passes, transfers):
+def judge(frame, configs, transfers):
     """Return the figures of one run, or None if its stream cannot be matched, and its problems."""
+    width, rows = frame.width, frame.rows
     taken = [cycle for cycle, user, _ in transfers["IN"] if not user & 2]
     input_row_ends = [cycle for cycle, user, last in transfers["IN"] if not user & 2 and last]
 
@@ -195,8 +234,20 @@ def judge(width, rows, configs, passes, transfers):
         "column": worst % width,
         "line_out": line_period([cycle for cycle, _, last in pixels if last]),
         "line_in": line_period(input_row_ends),
+        "rows": [latencies[row * width:(row + 1) * width] for row in range(rows)],
     }
-    figures["bound"] = (4 + passes) * figures["line_out"] + SLACK_CYCLES
+    figures["bound"] = (4 + frame.passes) * figures["line_out"] + SLACK_CYCLES
+
+    # Frame end: the port opens again at the first edge after the last pixel that sees raw_tready high.
+    last_in = taken[-1]
+    reopen = None
+    for cycle, value in transfers["READY"]:
+        if cycle <= last_in + 1:
+            reopen = last_in + 1 if value else None
+        elif value and reopen is None:
+            reopen = cycle
+    figures["reopen"] = None if reopen is None else reopen - last_in
+    figures["drain"] = pixels[-1][0] - last_in
 
     problems = []
     if figures["latency"] > figures["bound"]:
@@ -205,16 +256,47 @@ def judge(width, rows, configs, passes, transfers):
         problems.append("the output falls behind the input")
     if echoes != configs:
         problems.append(f"{echoes} echoes for {configs} configuration words")
+    if figures["reopen"] is None:
+        problems.append("raw_tready stays low after the last pixel")
     return figures, problems
+
+
+def judge_rows(figures):
+    """Return the row check's line and whether every pixel but (0, 0) has the same latency.
+
+    Pixel (0, 0) is left out, because raw_tready is low for two edges after the frame start and
+    pixel (0, 1) enters three cycles behind it, yet leaves one cycle behind it.
+    """
+    reference = figures["rows"][0][1]
+    compared = [figures["rows"][0][1:]] + figures["rows"][1:]
+    uneven = [(row, min(latencies), max(latencies)) for row, latencies in enumerate(compared)
+              if set(latencies) != {reference}]
+    start = f"pixel (0, 0) at {figures['rows'][0][0]}"
+    if not uneven:
+        return f"every pixel but (0, 0) leaves {reference} cycles after it entered, {start}", True
+    listed = ", ".join(f"row {row} at {low}" if low == high else f"row {row} at {low} to {high}"
+                       for row, low, high in uneven)
+    return f"pixels not at the {reference} cycles of pixel (0, 1): {listed}", False
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL before the run")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/latency")
-    parser.add_argument("--widths", type=int, nargs="+", default=[64, 200])
-    parser.add_argument("--gap", type=int, default=16, help="idle cycles after each input row")
-    parser.add_argument("--rows", type=int, help="frame height (default 4 + P + 4, four rows past the window depth)")
+    parser.add_argument("--widths", type=int, nargs="*", default=[64, 200],
+                        help="widths of the bound check, at the RTL's own P")
+    parser.add_argument("--gap", type=int, default=16, help="idle cycles after each input row of the bound check")
+    parser.add_argument("--rows", type=int,
+                        help="frame height of the bound check (default 4 + P + 4, four rows past the window depth)")
+    parser.add_argument("--pacing", type=int, nargs="*", default=[], metavar="P",
+                        help=f"cleanup passes for the row check, one {PACING_WIDTH} x {PACING_ROWS} frame for each "
+                             f"gap, in which every row must leave the same number of cycles after it entered")
+    parser.add_argument("--pacing-gaps", type=int, nargs="+", default=[16, 40], metavar="GAP",
+                        help="idle cycles after each input row of the row check")
+    parser.add_argument("--pacing-width", type=int, default=PACING_WIDTH, help="frame width of the row check")
+    parser.add_argument("--frame-end", type=int, nargs="*", default=[], metavar="P",
+                        help=f"cleanup passes for the frame-end figures, at widths "
+                             f"{' and '.join(map(str, FRAME_END_WIDTHS))}")
     parser.add_argument("--jobs", type=int, default=2, help="simulations run at once")
     args = parser.parse_args()
     args.out = args.out.absolute()
@@ -223,68 +305,137 @@ def main():
             parser.error(f"width {width} is not an even value from 32 to 512")
     if args.gap < 0:
         parser.error("the gap cannot be negative")
+    for passes in args.pacing + args.frame_end:
+        if not 1 <= passes <= 3:
+            parser.error(f"{passes} cleanup passes, not 1 to 3")
+    if args.pacing_width % 2 or not 32 <= args.pacing_width <= 512:
+        parser.error(f"width {args.pacing_width} is not an even value from 32 to 512")
+    for passes in args.pacing:
+        for gap in args.pacing_gaps:
+            if gap < 4 + passes + 2:
+                parser.error(f"a {gap}-cycle gap is below 4 + P + 2 at P = {passes}")
+    if not (args.widths or args.pacing or args.frame_end):
+        parser.error("nothing to simulate")
 
     check_common.check_tools(CHECK)
     source, files = check_common.copy_rtl(CHECK, args.out, args.patch)
 
     top = (source / TOP).read_text()
-    passes = parameter_default(top, "CLEANUP_PASSES")
+    default_passes = parameter_default(top, "CLEANUP_PASSES")
     chains = parameter_default(top, "SCAN_PIX_CHAINS")
-    rows = args.rows or 4 + passes + 4
+    rows = args.rows or 4 + default_passes + 4
     if not 8 <= rows <= 8191:
         parser.error(f"frame height {rows} is not from 8 to 8191")
 
+    # frames, one simulation each even where two parts share one
+    bound_frames = [Frame(default_passes, width, rows, args.gap, True) for width in args.widths]
+    pacing_frames = [Frame(passes, args.pacing_width, PACING_ROWS, gap, False)
+                     for passes in args.pacing for gap in args.pacing_gaps]
+    end_frames = [Frame(passes, width, FRAME_END_ROWS, FRAME_END_GAP, False)
+                  for passes in args.frame_end for width in FRAME_END_WIDTHS]
+    frames = sorted(set(bound_frames + pacing_frames + end_frames),
+                    key=lambda frame: -(frame.rows + 4 + frame.passes) * (frame.width + frame.gap))
+
     # stimulus
     runs = {}
-    for width in args.widths:
-        entries, configs = stimulus(width, rows, args.gap)
-        hex_file = args.out / f"width_{width}.hex"
+    for frame in frames:
+        entries, configs = stimulus(frame)
+        name = f"passes_{frame.passes}_width_{frame.width}_rows_{frame.rows}_gap_{frame.gap}"
+        name += "_echo" if frame.echo else ""
+        hex_file = args.out / f"{name}.hex"
         hex_file.write_text("".join(f"{entry:05x}\n" for entry in entries))
-        cycle_limit = (rows + 2 * (4 + passes)) * (width + args.gap) + 1000
-        plusargs = [f"+stimulus={hex_file}", f"+words={len(entries)}", f"+pixels={width * rows}",
+        cycle_limit = (frame.rows + 2 * (4 + frame.passes)) * (frame.width + frame.gap) + 1000
+        plusargs = [f"+stimulus={hex_file}", f"+words={len(entries)}", f"+pixels={frame.width * frame.rows}",
                     f"+cycle_limit={cycle_limit}"]
-        runs[width] = (plusargs, args.out / f"width_{width}.log", configs, len(entries))
+        runs[frame] = (plusargs, args.out / f"{name}.log", configs, len(entries))
 
-    # elaboration, and one compile for every width
+    # One copy of the RTL for each P, elaborated and compiled once for all its frames
     started = time.time()
-    check_common.elaborate(CHECK, source, files, args.out)
     words = max(entry_count for *_, entry_count in runs.values())
     bench = TESTBENCH.replace("@CHAINS@", str(chains)).replace("@WORDS@", str(words))
-    simulation = check_common.compile_testbench(CHECK, args.out, "latency", bench)
 
-    # one frame for each width
-    def simulate(width):
-        plusargs, log, *_ = runs[width]
-        return run(["vvp", "-n", str(simulation), *plusargs], log, 600)
+    def build(passes):
+        folder = args.out / f"passes_{passes}"
+        shutil.rmtree(folder, ignore_errors=True)
+        shutil.copytree(source, folder / "src")
+        set_passes(folder / "src", passes)
+        check_common.elaborate(CHECK, folder / "src", files, folder)
+        return check_common.compile_testbench(CHECK, folder, "latency", bench)
+
+    def simulate(frame):
+        plusargs, log, *_ = runs[frame]
+        return run(["vvp", "-n", str(simulations[frame.passes]), *plusargs], log, 900)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        codes = dict(zip(runs, pool.map(simulate, runs)))
+        builds = sorted({frame.passes for frame in frames})
+        simulations = dict(zip(builds, pool.map(build, builds)))
+        codes = dict(zip(frames, pool.map(simulate, frames)))
 
-    print(f"P = {passes}, one frame of {rows} rows for each width, {args.gap}-cycle gap after each row, "
-          f"rgb_tready high")
+    # figures of every frame
+    results = {}
     failures = 0
-    for width, (_, log, configs, _) in runs.items():
+    for frame, (_, log, configs, _) in runs.items():
         text = log.read_text()
         transfers = parse(text)
-        if codes[width] != 0 or not re.search(r"^DONE ", text, re.MULTILINE):
-            problem = "the simulation did not finish"
+        if codes[frame] != 0 or not re.search(r"^DONE ", text, re.MULTILINE):
+            results[frame] = (None, [f"the simulation did not finish (see {log})"])
         elif transfers is None:
-            problem = "unreadable transfer lines"
+            results[frame] = (None, [f"unreadable transfer lines (see {log})"])
         else:
-            figures, problems = judge(width, rows, configs, passes, transfers)
-            problem = "; ".join(problems) if figures is None else None
-        if problem:
-            print(f"FAIL width {width}: {problem} (see {log})")
+            figures, problems = judge(frame, configs, transfers)
+            if figures is None:
+                problems = [f"{problems[0]} (see {log})"]
+            results[frame] = (figures, problems)
+
+    # bound
+    if bound_frames:
+        print(f"P = {default_passes}, one frame of {rows} rows for each width, {args.gap}-cycle gap after each row, "
+              f"rgb_tready high")
+    for frame in bound_frames:
+        figures, problems = results[frame]
+        if figures is None:
+            print(f"FAIL width {frame.width}: {problems[0]}")
             failures += 1
             continue
-
         verdict = "FAIL" if problems else "PASS"
         relation = ">" if figures["latency"] > figures["bound"] else "<="
-        print(f"{verdict} width {width}: latency {figures['latency']} cycles (row {figures['row']}, column "
-              f"{figures['column']}) {relation} bound {figures['bound']} = (4 + {passes}) x {figures['line_out']} "
-              f"+ {SLACK_CYCLES}, line period {figures['line_out']} cycles out and {figures['line_in']} in"
-              + "".join(f"; {problem}" for problem in problems))
+        print(f"{verdict} width {frame.width}: latency {figures['latency']} cycles (row {figures['row']}, column "
+              f"{figures['column']}) {relation} bound {figures['bound']} = (4 + {frame.passes}) x "
+              f"{figures['line_out']} + {SLACK_CYCLES}, line period {figures['line_out']} cycles out and "
+              f"{figures['line_in']} in" + "".join(f"; {problem}" for problem in problems))
         failures += verdict == "FAIL"
+
+    # equal rows
+    if pacing_frames:
+        print(f"Row check, one frame of {args.pacing_width} x {PACING_ROWS} for each P and gap, no configuration word "
+              f"inside the frame, rgb_tready high")
+    for frame in pacing_frames:
+        figures, problems = results[frame]
+        label = f"P = {frame.passes}, gap {frame.gap}"
+        if figures is None:
+            print(f"FAIL {label}: {problems[0]}")
+            failures += 1
+            continue
+        body, even = judge_rows(figures)
+        verdict = "PASS" if even and not problems else "FAIL"
+        print(f"{verdict} {label}: {body}" + "".join(f"; {problem}" for problem in problems))
+        failures += verdict == "FAIL"
+
+    # frame end, figures only, from frames that pass the stream checks
+    if end_frames:
+        print(f"Frame end, one frame of {FRAME_END_ROWS} rows for each P and width, {FRAME_END_GAP}-cycle gap, "
+              f"no configuration word inside the frame, rgb_tready high, cycles from the edge that takes the last "
+              f"pixel")
+    for frame in end_frames:
+        figures, problems = results[frame]
+        label = f"P = {frame.passes}, width {frame.width}, line period {frame.width + frame.gap}"
+        if figures is None or figures["reopen"] is None:
+            print(f"FAIL {label}: {'; '.join(problems)}")
+            failures += 1
+            continue
+        print(("FAIL " if problems else "") + f"{label}: raw_tready high again after {figures['reopen']}, last "
+              f"pixel out after {figures['drain']}" + "".join(f"; {problem}" for problem in problems))
+        failures += bool(problems)
 
     print(f"Run time {time.time() - started:.0f} s")
     if failures:

@@ -37,9 +37,10 @@ else
 $(error CHECKS_STAGE is $(CHECKS_STAGE), and must be place, cts, final or eco)
 endif
 
-CHECKS_ALL := check-floorplan check-floorplan-negative check-reset-x check-reset-x-negative check-latency check-latency-negative check-slvt \
-	check-slvt-negative check-fanout check-fanout-negative check-scan-shift check-scan-shift-negative \
-	check-clock-tree check-clock-tree-negative eco-negative
+CHECKS_ALL := check-floorplan check-floorplan-negative check-reset-x check-reset-x-negative check-latency check-latency-negative \
+	check-latency-pacing-negative check-slvt check-slvt-negative check-fanout check-fanout-negative \
+	check-scan-shift check-scan-shift-negative \
+	check-clock-tree check-clock-tree-negative check-scan-enable check-scan-enable-negative eco-negative
 
 .PHONY: check-all $(CHECKS_ALL)
 
@@ -56,9 +57,15 @@ check-reset-x-negative:
 	grep -q '^FAIL rgb_tvalid is unknown' $(CHECKS_BUILD)/reset_x_bad.log
 	@echo "check_reset_x rejected the bad input as expected"
 
-# latency at widths other than 512, on the RTL
+# latency on the RTL: the bound at widths other than 512, and equal rows at P = 1 and 3
 check-latency:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency --pacing 1 3 --jobs 4
+
+# frame-end figures for the documents, at every P; not a check
+.PHONY: latency-frame-end
+latency-frame-end:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_frame_end --widths \
+	  --frame-end 1 2 3 --jobs 4
 
 check-latency-negative:
 	mkdir -p $(CHECKS_BUILD)
@@ -67,6 +74,16 @@ check-latency-negative:
 	  echo "check_latency passed the RTL with 64 extra slots ahead of the output"; exit 1; \
 	fi
 	grep -q '^FAIL width 64: latency [0-9]* cycles (row [0-9]*, column [0-9]*) > bound' $(CHECKS_BUILD)/latency_bad.log
+	@echo "check_latency rejected the bad input as expected"
+
+check-latency-pacing-negative:
+	mkdir -p $(CHECKS_BUILD)
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_unpaced --widths \
+	  --pacing 1 --pacing-gaps 16 --pacing-width 64 --patch $(CHECKS_CASES)/latency_unpaced_flush.patch \
+	  > $(CHECKS_BUILD)/latency_unpaced.log 2>&1; then \
+	  echo "check_latency passed the RTL with unpaced flush rows"; exit 1; \
+	fi
+	grep -q '^FAIL P = 1, gap 16: pixels not at the [0-9]* cycles of pixel (0, 1): row ' $(CHECKS_BUILD)/latency_unpaced.log
 	@echo "check_latency rejected the bad input as expected"
 
 # SLVT share
@@ -126,6 +143,26 @@ check-clock-tree-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	fi
 	grep -q '^FAIL no clock tree for pix_clk and fab_clk' $(CHECKS_BUILD)/clock_tree_bad.log
 	@echo "check_clock_tree rejected the bad input as expected"
+
+# scan_en to every scan flop and clock gate SE pin in shift mode, at SS and FF. The tester keeps
+# scan_en steady for 100 ps after a shift clock edge (integration notes, "Port budgets").
+CHECKS_FF_LIBS := $(subst _SS_,_FF_,$(CHECKS_SS_LIBS))
+SCAN_EN_HOLD_PS ?= 100
+CHECKS_SCAN_ENABLE = CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_ROOT)/constraints/shift.sdc CHECK_SPEF='$(CHECKS_SPEF)' \
+	SCAN_EN_HOLD_PS=$(SCAN_EN_HOLD_PS) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_scan_enable.tcl
+
+check-scan-enable: $(CHECKS_STAMP)
+	CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE)
+	CHECK_LIBS='$(CHECKS_FF_LIBS)' $(CHECKS_SCAN_ENABLE)
+
+# The negative case leaves scan_en 10 ps of the shift period.
+check-scan-enable-negative: $(CHECKS_STAMP)
+	mkdir -p $(CHECKS_BUILD)
+	if SCAN_EN_INPUT_DELAY_PS=9990 CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE) > $(CHECKS_BUILD)/scan_enable_bad.log 2>&1; then \
+	  echo "check_scan_enable passed scan_en with 10 ps left of the shift period"; exit 1; \
+	fi
+	grep -q '^FAIL scan_en setup -[0-9.]* ps and hold' $(CHECKS_BUILD)/scan_enable_bad.log
+	@echo "check_scan_enable rejected the bad input as expected"
 
 # Every check and negative test, on past a failure, then one verdict for each
 check-all:
