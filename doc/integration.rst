@@ -152,7 +152,7 @@ Clocks
 Mode   pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
 =====  =======  =======  =======  =========================  ==================
 func   1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
-shift  10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
+shift  10 ns    10 ns    free     30 ps pix, 35 ps fab       8 ps
 =====  =======  =======  =======  =========================  ==================
 
 The two clocks are asynchronous and no path crosses between them, so the
@@ -202,12 +202,28 @@ raw_* (raw_tready is the output)   450 ps     450 ps      450 ps      450 ps    
 rgb_* (rgb_tready is the input)    400 ps     400 ps      400 ps      400 ps      tone block
 stat_in_*, stat_out_*              550 ps     550 ps      550 ps      550 ps      fabric
 pix_rst_n, fab_rst_n               500 ps                 500 ps                  reset logic
-scan_en, scan_pix_*, scan_fab_*    200 ps     200 ps      3.0 ns      3.0 ns      test controller
+scan_en                            200 ps                 3.0 ns                  test controller
+scan_pix_*, scan_fab_*             200 ps     200 ps      3.0 ns      3.0 ns      test controller
 =================================  =========  ==========  ==========  ==========  =================
 
-In func mode scan_en is held at 0 and the scan ports are timed at 200 ps so
-that they stay constrained. In shift mode the functional ports keep their
-budgets.
+In func mode, case analysis holds scan_en at 0, so scan_en is untimed and its
+200 ps figure times nothing there. The other scan ports are timed at 200 ps so
+that they stay constrained. In shift mode, case analysis holds the scan flops'
+SE pins at 1 instead and leaves scan_en free, so every flop behind a clock gate
+is clocked. scan_en is then timed on pix_clk to the clock gates' SE pins
+against its 3.0 ns budget (input delay 3.0 ns max and 0 min, of the 10 ns
+shift period), because every clock gate is in the pixel domain. Its delay to
+the scan flops' SE pins is not timed by sign-off in either mode.
+
+The tester must change scan_en between 100 ps and 3.0 ns after a shift clock
+edge, counted like every budget from the mean clock arrival at the registers,
+and keep it steady until the next change. scan_en reaches about 19,900 SE pins
+through a long buffer chain, so a change takes several nanoseconds to settle at
+SS, and a few scan flops sit close enough to the port that a change right at
+the edge would break their hold. The scan enable check (``make
+check-scan-enable``) times scan_en with this window to every scan flop and
+clock gate SE pin at SS and FF on the routed database. In shift mode the
+functional ports keep their budgets.
 
 The raw inputs now go to a register slice at the port, so raw_tvalid,
 raw_tuser, raw_tlast and raw_tdata load registers only. In the release 1.0
@@ -239,9 +255,10 @@ Pixel reset (pix_rst_n, on pix_clk):
 =====================  ==================================  ====================================
 Edges                  Raw stream                          RGB stream
 =====================  ==================================  ====================================
-e0 and e1              a word taken here is dropped        a transfer completes normally
-after e1 to er + 1     raw_tready low, so a word offered   rgb_tvalid, rgb_tuser and rgb_tlast
-                       at er + 1 is held                   low
+e0                     a word taken here is dropped        a transfer completes normally
+after e0 to er + 1     raw_tready low, so no word is       rgb_tvalid, rgb_tuser and rgb_tlast
+                       taken at e1 and a word offered at   low, so no transfer completes at e1
+                       er + 1 is held
 er + 2 on              raw_tready is high and the first    words follow as the new frame
                        word is taken at er + 2             leaves
 =====================  ==================================  ====================================
@@ -307,15 +324,17 @@ Word sent at edge t             Next word taken at
 ==============================  ==============================================
 pixel inside a row              t + 1
 configuration word              t + 3, later while four echoes wait
-frame start between frames      t + 3
+frame start between frames      t + 3 without raw_tlast
 column W-2 of the last row of   t + 3 when the word before it was sent two or
 a frame                         more cycles earlier, otherwise t + 1
-last pixel of a row             t + 8, so a gap of 7 cycles or more costs
-                                nothing
-last pixel of a frame           after the flush and the drain, about
-                                (4 + P) (W + 4 + P) + 40 cycles later
-                                (225 at W = 32, with or without raw_tlast,
-                                measured on the RTL of commit b533ca2)
+last pixel of a row, on         t + 8, so a gap of 7 cycles or more costs
+column W-1                      nothing
+last pixel of a row, on         t + (W-1-c) + 8, for example t + 23 at
+column c before W-1             W = 32 and c = 16 (a frame start with
+                                raw_tlast is such a row, one pixel long)
+last pixel of a frame           one edge after the frame's last pixel
+                                leaves, (4 + P) (L + 5) + 15 cycles later
+                                for a line period L (table below)
 early frame start               after the frame in progress has been completed
 ==============================  ==============================================
 
@@ -328,6 +347,27 @@ meets the stop behind column W-2, so the last row enters in W cycles like the
 others. In the testbench's workload run (W = 512, 16-cycle gaps) no output row
 leaves more than 528 cycles after the one before (``signoff`` bench run
 ``slice-fix/bench2``).
+
+The flush rows follow each other at the frame's own line period L, measured
+between the starts of its last two rows, so the flush and drain take one line
+period a row. With rgb_tready high, a 16-cycle gap and no configuration word
+inside the frame, the last pixel leaves (4 + P) (L + 5) + 14 cycles after the
+edge that took it, and the port reopens one edge later
+(``make latency-frame-end``):
+
+=====  ======  =====  ========================  =========================
+P      W       L      last pixel out (cycles)   raw_tready high (cycles)
+=====  ======  =====  ========================  =========================
+1      32      48     279                       280
+1      512     528    2,679                     2,680
+2      32      48     332                       333
+2      512     528    3,212                     3,213
+3      32      48     385                       386
+3      512     528    3,745                     3,746
+=====  ======  =====  ========================  =========================
+
+A line period over 4,095 cycles paces the flush rows at 4,095. A frame cut
+short by an early frame start is completed with zero rows at the same pace.
 
 When the tone block holds rgb_tready low, the block still takes up to two
 words that it cannot use yet, and keeps them in order. A source that stops
@@ -350,22 +390,26 @@ so a design change may still move the 41.
 The latency check (``make check-latency``) measures 443 cycles at W = 64
 against 456 and 1,123 at W = 200 against 1,136 on the same RTL.
 
-The last 4 + P rows of each frame leave earlier, because the flush rows
-that push them out follow at W + 4 + P cycles rather than W + G. A pause of the
-source or a low rgb_tready cycle also shifts every later row. A fixed delay in
-cycles therefore fits only steady traffic, and we recommend counting rows on
-the RGB stream instead. rgb_tuser[0] marks pixel (0, 0) and rgb_tlast marks the
-last pixel of each row, so the metadata of row y can be matched to the y-th
-row end after the frame start.
+Every row of a steady frame leaves the same number of cycles after it entered,
+the last 4 + P rows included, because the flush rows that push them out keep
+the frame's line period. The latency check holds every pixel but (0, 0) of a
+512 x 16 frame to one latency: 2,679 cycles with 16-cycle gaps and 2,799 with
+40-cycle gaps at P = 1, and 3,745 and 3,913 at P = 3. Pixel (0, 0) leaves two
+cycles later, behind the frame start's two-cycle stop. A matched delay of that
+many cycles therefore carries the metadata of every row. A pause of the source
+or a low rgb_tready cycle shifts every later row, so a delay in cycles fits
+steady traffic only. rgb_tuser[0] marks pixel (0, 0) and rgb_tlast marks the
+last pixel of each row, so a tone block that must also follow unsteady traffic
+can match the metadata of row y to the y-th row end after the frame start.
 
 Power
 -----
 
 The sign-off power of run ``rel-a`` is taken at SS on the activity of the
 testbench's workload run, averaged over its whole 11,167 ns. This includes the
-first 2,681 cycles, in which no pixel has left yet, and the drain after the
-last input row, so it is an average over filling, full rate and draining rather
-than a full-rate figure.
+cycles before the first pixel leaves (the workload latency of section "Line
+metadata and latency") and the drain after the last input row, so it is an
+average over filling, full rate and draining rather than a full-rate figure.
 
 =========================  ==========
 Group                      Power (mW)

@@ -4,9 +4,11 @@ Biebrza-DMS interface
 The block has two clock domains. The pixel domain (pix_clk) takes a raw
 AXI4-Stream on the west edge and returns RGB on an AXI4-Stream on the east
 edge. The fabric domain (fab_clk) passes the fabric's statistics return bus
-from the south edge to the north edge. No signal crosses between the domains.
-Everything below is as seen at the ports, cycle by cycle where it matters, so
-that a testbench can check it without looking inside.
+from the south edge to the north edge. No signal crosses between the domains,
+so either clock may stop and restart while the other runs, and its domain
+resumes where it stopped. Everything below is as seen at the ports, cycle by
+cycle where it matters, so that a testbench can check it without looking
+inside.
 
 Ports
 -----
@@ -15,7 +17,9 @@ Ports
 Port                Dir  Width  Clock     Edge   Use
 ==================  ===  =====  ========  =====  ==============================================
 pix_clk             in   1                west   pixel clock, 1.0 GHz
-pix_rst_n           in   1      pix_clk   west   synchronous reset, active low
+pix_rst_n           in   1      pix_clk   west   synchronous reset, active low, of both
+                                                 AXI4-Stream interfaces (the raw source and
+                                                 the RGB sink need not share it)
 raw_tdata           in   16     pix_clk   west   pixel in [11:0], or a configuration word
 raw_tuser           in   2      pix_clk   west   [0] first pixel of a frame, [1] configuration word
 raw_tlast           in   1      pix_clk   west   last pixel of a line
@@ -118,15 +122,16 @@ After each row, the engine needs 4 + P empty slots to finish the right border
 of the row in every unit. raw_tready is low for 4 + P + 2 cycles after the
 row's last pixel, so a gap of at least 4 + P + 2 cycles (7 with P = 1) keeps
 the source at full rate, and a 16-cycle gap does so with room to spare. After
-the last row of a frame, the engine runs 4 + P flush rows of its own and then
-keeps advancing until the frame's last pixel has entered the output FIFO.
+the last row of a frame, the engine runs 4 + P flush rows of its own, each
+one line period after the row before as the frame's last two rows set it, and
+then keeps advancing until the frame's last pixel has entered the output FIFO.
 raw_tready is low meanwhile.
 
 raw_tready
 ~~~~~~~~~~
 
 raw_tready is a register. During a pixel reset it follows the reset table
-below (low from the cycle after e1 until er + 1). Otherwise it falls only after
+below (low from just after e0 until er + 1). Otherwise it falls only after
 an edge that took a word, for one of two reasons.
 
 The first is a word that closes the port. These are a pixel with raw_tlast, a
@@ -148,12 +153,20 @@ Word taken at edge t                raw_tready low at
 ==================================  ==============================================================
 configuration word                  edges t + 1 and t + 2, and on until an echo leaves if four
                                     echoes wait
-frame start between frames          edges t + 1 and t + 2
+frame start between frames,         edges t + 1 and t + 2
+without raw_tlast
+pixel with raw_tlast between        edges t + 1 and t + 2
+frames (dropped)
 column W-2 of a frame's last row,   edges t + 1 and t + 2
 when it entered an empty slice
 pixel with raw_tlast inside a       edges t + 1 to t + 4 + P + 2 (the border slots); the next
-frame                               word can be taken at edge t + 4 + P + 3
-last pixel of a frame               edge t + 1 until the flush and drain have ended
+frame, on column W-1                word can be taken at edge t + 4 + P + 3
+pixel with raw_tlast inside a       edges t + 1 to t + (W-1-c) + 4 + P + 2 (the padding and the
+frame, on column c before W-1       border slots); the next word can be taken at edge
+                                    t + (W-1-c) + 4 + P + 3
+last pixel of a frame               edge t + 1 until the frame's last pixel has left, one line
+                                    period for each flush row (integration notes, "Raw stream
+                                    timing")
 early frame start                   edge t + 1 until the frame in progress has been completed and
                                     its last pixel has entered the output FIFO
 ==================================  ==============================================================
@@ -166,9 +179,12 @@ raw_tready is low until the engine has used the older of the two.
 For example, with P = 1 and rgb_tready high, let the last pixel of a row be
 taken at edge t and the next row follow at once. raw_tready is low at edges
 t + 1 to t + 7, and the first pixel of the next row is taken at edge t + 8, so
-the row took its width plus 7 cycles. A configuration word taken in the middle
-of a row at edge t holds the next pixel until edge t + 3, and so does a frame
-start between frames.
+the row took its width plus 7 cycles. If that row was short and ended at
+column c, the padding adds W-1-c cycles, so W = 32 and c = 16 give edge t + 23
+and W = 512 and c = 256 give edge t + 263. A frame start with raw_tlast is such
+a row, one pixel long. A configuration word taken in the middle of a row at
+edge t holds the next pixel until edge t + 3, and so do a frame start between
+frames and a pixel with raw_tlast that is dropped between frames.
 
 At full rate the rule costs each frame two cycles at the port, behind pixel
 (0, 0), and the last row enters in W cycles like every other row. When column
@@ -232,10 +248,10 @@ When                  Seen at the ports
 ====================  ===========================================================
 edge e0               a raw word taken here is dropped; an RGB transfer completes
                       normally
-edge e1               a raw word taken here is dropped; an RGB transfer completes
-                      normally; the pixel logic is cleared
-after e1 until er+1   raw_tready and rgb_tvalid are low, so a word offered at edge
-                      er + 1 is held
+edge e1               no raw word is taken and no RGB transfer completes; the
+                      pixel logic is cleared
+after e0 until er+1   raw_tready and rgb_tvalid are low (rgb_tuser and rgb_tlast
+                      with rgb_tvalid), so a word offered at edge er + 1 is held
 after er+1            raw_tready is high; the first word is taken at edge er + 2
 ====================  ===========================================================
 
@@ -280,8 +296,10 @@ rgb_tready low in the middle of a row             the slice takes up to two word
 pixel reset while words wait in the slice         the words are dropped; raw_tready follows the
                                                   reset table
 echo ready while the FIFO is full                 the echo waits for room; pixels keep order
-pixel reset against a raw transfer                the word is dropped (edges e0 and e1)
-pixel reset against an RGB transfer               the transfer completes; later words are gone
+pixel reset against a raw transfer                a word taken at edge e0 is dropped, and none
+                                                  is taken at e1
+pixel reset against an RGB transfer               a transfer at edge e0 completes, none
+                                                  completes at e1, and later words are gone
 fabric reset during pixel traffic                 no effect on the pixel streams
 pixel reset during bus traffic                    no effect on the statistics bus
 ================================================  ================================================

@@ -103,6 +103,29 @@ and the runs record it. These are the changes since the freeze:
        loads after cloning. Both registers came with the slice.
      - None. Each copy equals its original in every cycle, so timing at the
        ports, latency and throughput stay as they were.
+   * - pix_rst_n from the port also clears raw_tready (and its copy
+       ``spare_open``), rgb_tvalid, rgb_tuser and rgb_tlast.
+     - The requirement that no port accepts a transfer while the logic behind
+       it is in reset, and AXI4-Stream's rule that TVALID is low during
+       reset. Both port registers saw the reset only through the reset copies,
+       one edge after e0, so a raw word offered after e0 was taken at e1 and
+       dropped, and a waiting RGB word stayed valid through e1.
+     - raw_tready and rgb_tvalid are low from just after e0 until er + 1, so
+       no raw word is taken and no RGB transfer completes at e1 (interface
+       specification, "Resets").
+   * - The input unit's own rows (flush rows, and the zero rows that complete
+       a frame cut short by an early frame start) begin one line period after
+       the row before, the period being the cycles between the starts of the
+       frame's last two rows from the port.
+     - The requirement that the tone block carries line metadata through a
+       matched delay. The flush rows followed each other W + 4 + P cycles
+       apart, so with a steady source the last 4 + P rows of a frame left
+       earlier than the others, at P = 1 and 16-cycle gaps rows 11 to 15 of
+       a 512 x 16 frame by 11 to 55 cycles.
+     - Every row of a steady frame leaves the same number of cycles after it
+       entered (``make check-latency``). The flush and drain take one line
+       period a row, so the port reopens later after a frame's last pixel
+       (integration notes, "Raw stream timing").
 
 Pixel processing
 ----------------
@@ -150,9 +173,10 @@ listed in raster order: (-1,-1), (-1,0), (-1,1), (0,-1), (0,1), (1,-1), (1,0),
 (1,1).
 
 Green reference of a red or blue tap t: the green taps among its 4-neighbours
-taken in the order left, right, up, down; the first two are averaged,
-``(g1 + g2 + 1) >> 1``. Every red or blue pixel of the pattern has three green
-4-neighbours, and a mirror removes at most one of them, so there are always two.
+in the mirrored window, taken in the order left, right, up, down; the first two
+are averaged, ``(g1 + g2 + 1) >> 1``. Every red or blue pixel of the pattern
+has three green 4-neighbours, and a mirror removes at most one of them, so
+there are always two.
 
 Directional green
 ~~~~~~~~~~~~~~~~~
@@ -303,7 +327,10 @@ data        the unit's payload
 
 Rows count from the slot with sof. Rows H and above are flush rows: their data
 is ignored, but windows use them to emit the last rows of the frame. The input
-unit sends 4 + P flush rows after the last row of each frame.
+unit sends 4 + P flush rows after the last row of each frame, each one line
+period after the row before, the period being the cycles between the starts
+of the frame's last two rows. Every row of a steady frame then leaves the same
+number of cycles after it entered.
 
 Window units
 ~~~~~~~~~~~~
@@ -347,10 +374,11 @@ With P = 2 the budget is 51 cycles of the 56 allowed, and with the chosen
 P = 1 it is 45. The input unit's third cycle is the register slice at the
 port. The units as built take fewer cycles than their budgets (the window
 units need only their R column slots and one register), and the sustained
-workload measures 2,679 cycles of latency against the bound of
-5 x 528 + 56 = 2,696. Every pixel leaves ``(4 + P)`` line periods after it
-entered plus at most 56 cycles, where a line period is the time the source
-takes for one line (528 cycles for 512 pixels and a 16-cycle gap).
+workload stays within the bound of 5 x 528 + 56 = 2,696 cycles (its measured
+latency is in the integration notes, section "Line metadata and latency").
+Every pixel leaves ``(4 + P)`` line periods after it entered plus at most 56
+cycles, where a line period is the time the source takes for one line (528
+cycles for 512 pixels and a 16-cycle gap).
 
 Candidate RGB path
 ~~~~~~~~~~~~~~~~~~
@@ -407,12 +435,14 @@ capture, the FIFO, the input and output control) run on the free clock.
 Reset
 -----
 
-Both resets are synchronous and active low. Each is sampled by one register at
-its port, and the logic behind it counts as in reset from the next edge on; the
-interface specification gives the outcome at the ports cycle by cycle. A pixel
-reset empties the pixel pipeline, drops what is in flight, clears the echo
-queue and restores the configuration defaults, while the statistics bus runs
-on. A fabric reset clears both bus stages while pixels keep moving. The
+Both resets are synchronous and active low. Each is sampled at its port by
+register copies, and the logic behind them counts as in reset from the next
+edge on. raw_tready, rgb_tvalid, rgb_tuser and rgb_tlast also take pix_rst_n
+straight from the port, so both streams close at the edge that samples it low.
+The interface specification gives the outcome at the ports cycle by cycle.
+A pixel reset empties the pixel pipeline, drops what is in flight, clears the
+echo queue and restores the configuration defaults, while the statistics bus
+runs on. A fabric reset clears both bus stages while pixels keep moving. The
 shortest reset pulse is one cycle low at one rising edge.
 
 Clocks, modes and scan
@@ -422,11 +452,17 @@ Clocks, modes and scan
 Mode   pix_clk  fab_clk  scan_en  Setup uncertainty          Hold uncertainty
 =====  =======  =======  =======  =========================  ==================
 func   1.0 ns   1.0 ns   0        30 ps pix, 35 ps fab       8 ps
-shift  10 ns    10 ns    1        30 ps pix, 35 ps fab       8 ps
+shift  10 ns    10 ns    free     30 ps pix, 35 ps fab       8 ps
 =====  =======  =======  =======  =========================  ==================
 
 The two clocks are asynchronous and no path crosses between them. Timing is
 signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+In func mode, case analysis holds scan_en at 0, so scan_en is untimed. In shift
+mode it holds the scan flops' SE pins at 1 instead and leaves scan_en free, so
+every flop behind a clock gate is clocked. scan_en is then timed on pix_clk to
+the clock gates' SE pins (integration notes, section "Port budgets"). Its path
+to the scan flops' SE pins is not timed by sign-off in either mode.
 
 All flops are plain D flops (the resets are synchronous). After the floorplan
 they are swapped to the kit's scan flop, SDFH, which has only an inverting
