@@ -177,16 +177,25 @@ module biebrza_dms_tb;
   int          segment_latency = 0;
 
   // pixel reset, with e0 the first edge that samples pix_rst_n low and er the first that samples it high
-  int          reset_left = 0;
-  bit          reset_busy = 1'b0;
-  bit          reset_poison = 1'b0;
-  int          reset_e0 = -1;
-  int          reset_er = -1;
-  string       reset_next_name = "";
-  int          reset_next_segment = 0;
-  int          poison_index = 0;
-  int          poison_taken = 0;
-  logic [18:0] poison [0:1];
+  typedef enum {OFFER_NONE, OFFER_POISON, OFFER_NEXT} reset_offer_t;
+  int           reset_left = 0;
+  int           reset_cycles = 0;
+  bit           reset_busy = 1'b0;
+  reset_offer_t reset_offer = OFFER_NONE;
+  logic [2:0]   reset_mark = '0;
+  bit           reset_under = 1'b0;
+  bit           ready_at_e0 = 1'b0;
+  bit           sink_hold = 1'b0;
+  int           reset_e0 = -1;
+  int           reset_er = -1;
+  bit           next_waiting = 1'b0;
+  int           next_offers = 0;
+  int           under_resets = 0;
+  string        reset_next_name = "";
+  int           reset_next_segment = 0;
+  int           poison_index = 0;
+  int           poison_taken = 0;
+  logic [18:0]  poison [0:1];
 
   initial begin
     // Offered at e0 and e1 of some resets. A height word (H = 9) or a frame start that survived
@@ -228,6 +237,13 @@ module biebrza_dms_tb;
   function automatic string show_word(logic [38:0] word);
     return $sformatf("R %03h G %03h B %03h tuser %b tlast %b", word[35:24], word[23:12], word[11:0], word[37:36],
                      word[38]);
+  endfunction
+
+  // pix_clk edge 'number' named after the pixel reset that covers it
+  function automatic string reset_edge_name(int number);
+    if (number == reset_e0 + 1) return "e1";
+    if (reset_er >= 0 && number == reset_er + 1) return "er + 1";
+    return $sformatf("e1 + %0d", number - reset_e0 - 1);
   endfunction
 
   function automatic int unsigned next_random();
@@ -328,14 +344,19 @@ module biebrza_dms_tb;
     target = int'(edges) + 1;
     word = '0;
     if (reset_busy) begin
-      if (reset_poison && (target == reset_e0 || target == reset_e0 + 1)) begin
+      if (reset_offer == OFFER_POISON && (target == reset_e0 || target == reset_e0 + 1)) begin
         if (!source_offer) begin
           source_offer = 1'b1;
           source_poison = 1'b1;
         end
+      end else if (reset_offer == OFFER_NEXT && target == reset_e0 + 1) begin
+        source_offer = 1'b1;
+        source_poison = 1'b0;
+        next_waiting = 1'b1;
       end else if (reset_er < 0 || target <= reset_er) begin
-        source_offer = 1'b0;
+        if (reset_offer != OFFER_NEXT || target == reset_e0) source_offer = 1'b0;
       end else begin
+        if (source_poison) source_offer = 1'b0;
         reset_busy = 1'b0;
       end
     end
@@ -478,7 +499,9 @@ module biebrza_dms_tb;
         fail($sformatf("rgb word changed before its transfer: %s, then %s", show_word(held_word), show_word(word)));
     end
 
-    if (!sink_active || ready_held_low) begin
+    if (reset_under && int'(edges) + 1 == reset_e0 + 1) begin
+      ready = 1'b1;
+    end else if (!sink_active || ready_held_low || sink_hold) begin
       ready = 1'b0;
     end else if (ready_low > 0) begin
       ready = 1'b0;
@@ -498,6 +521,7 @@ module biebrza_dms_tb;
     held = sink_active && rgb_tvalid && !ready;
     held_word = word;
     if (sink_active && rgb_tvalid && ready) begin
+      if (reset_e0 >= 0 && int'(edges) + 1 == reset_e0 + 1) fail("RGB transfer at edge e1 of a pixel reset");
       if (rgb_tuser[1]) take_echo(word);
       else take_pixel(word, int'(edges) + 1);
     end
@@ -517,27 +541,30 @@ module biebrza_dms_tb;
     edges++;
     if (watchdog > 0 && int'(edges) > watchdog) fail("watchdog: the run did not finish in time");
 
-    // pixel reset table
+    // pixel reset table, with both ports closed at edges e1 to er + 1
     exempt = 1'b0;
-    if (reset_e0 >= 0 && int'(edges) >= reset_e0 + 1 && (reset_er < 0 || int'(edges) <= reset_er)) begin
+    if (reset_e0 >= 0 && int'(edges) >= reset_e0 && (reset_er < 0 || int'(edges) <= reset_er)) begin
       exempt = 1'b1;
-      if (raw_tready !== 1'b0) fail("raw_tready high while the pixel logic is in reset");
-      if (rgb_tvalid !== 1'b0) fail("rgb_tvalid high while the pixel logic is in reset");
+      if (raw_tready !== 1'b0)
+        fail($sformatf("raw_tready high at edge %s of a pixel reset", reset_edge_name(int'(edges) + 1)));
+      if ({rgb_tvalid, rgb_tuser, rgb_tlast} !== 4'b0)
+        fail($sformatf("rgb_tvalid %b, rgb_tuser %b and rgb_tlast %b at edge %s of a pixel reset", rgb_tvalid,
+                       rgb_tuser, rgb_tlast, reset_edge_name(int'(edges) + 1)));
     end
     if (reset_er >= 0 && int'(edges) == reset_er + 1) begin
       exempt = 1'b1;
       if (raw_tready !== 1'b1) fail("raw_tready low at edge er + 2, the first edge that may take a word after reset");
     end
-    if (reset_e0 >= 0 && int'(edges) == reset_e0 + 1 && reset_next_name != "") begin
+    if (reset_e0 >= 0 && int'(edges) == reset_e0 && reset_next_name != "") begin
       load_segment(reset_next_name, reset_next_segment);
       reset_next_name = "";
     end
 
-    // Outside a pixel reset, raw_tready falls only at an edge that took a word, and it is low at
-    // the two edges after a word that closes the port. The reset at e1 drops a word taken at e0
-    // or e1.
-    in_reset = reset_e0 >= 0 && int'(edges) >= reset_e0 + 1 && (reset_er < 0 || int'(edges) <= reset_er + 1);
-    if (reset_e0 >= 0 && int'(edges) == reset_e0 + 1) begin
+    // Outside a pixel reset, which here starts at e0, raw_tready falls only at an edge that took a
+    // word, and it is low at the two edges after a word that closes the port. The reset drops a
+    // word taken at e0.
+    in_reset = reset_e0 >= 0 && int'(edges) >= reset_e0 && (reset_er < 0 || int'(edges) <= reset_er + 1);
+    if (reset_e0 >= 0 && int'(edges) == reset_e0) begin
       stop_edge = -1000;
       config_edge = -1000;
     end
@@ -551,11 +578,26 @@ module biebrza_dms_tb;
     if (reset_er >= 0 && int'(edges) == reset_er + 1) port_known = 1'b1;
     ready_before = raw_tready === 1'b1;
 
+    // A reset with a mark waits for a word with those bits of {rgb_tlast, rgb_tuser} on the RGB
+    // port, holds it there with rgb_tready low until raw_tready is high too, and then starts.
+    sink_hold = 1'b0;
+    if (reset_mark != '0 && rgb_tvalid === 1'b1 && ({rgb_tlast, rgb_tuser} & reset_mark) == reset_mark) begin
+      sink_hold = 1'b1;
+      if (raw_tready === 1'b1) begin
+        reset_left = reset_cycles;
+        reset_busy = 1'b1;
+        reset_mark = '0;
+        reset_under = 1'b1;
+        under_resets++;
+      end
+    end
+
     // pixel reset for the next edge
     if (reset_left > 0) begin
       if (pix_rst_n) begin
         reset_e0 = int'(edges) + 1;
         reset_er = -1;
+        ready_at_e0 = raw_tready === 1'b1;
       end
       pix_rst_n = 1'b0;
       reset_left--;
@@ -584,9 +626,14 @@ module biebrza_dms_tb;
     if (check_rows && source_offer && !taken && !source_poison && !word[17] && !word[16] &&
         int'(edges) + 1 > row_end_in + BORDER + 2 && int'(edges) + 1 > stop_edge + 2)
       fail("raw_tready low for a pixel inside a row with rgb_tready high");
+    if (reset_e0 >= 0 && int'(edges) + 1 == reset_e0 + 1 && taken) fail("raw word taken at edge e1 of a pixel reset");
     if (reset_er >= 0 && int'(edges) + 1 == reset_er + 1 && source_offer && !source_poison) begin
       if (taken) fail("raw word taken at edge er + 1 of a pixel reset");
       first_held++;
+    end
+    if (next_waiting && taken) begin
+      next_waiting = 1'b0;
+      if (ready_at_e0 && int'(edges) + 1 == reset_er + 2) next_offers++;
     end
     if (source_offer && !taken && word[17]) begin
       refused++;
@@ -601,20 +648,34 @@ module biebrza_dms_tb;
 
   // run steps
 
-  task automatic pixel_reset(int cycles, bit poisoned, string next_name, int next_segment);
-    reset_left = cycles;
-    reset_busy = 1'b1;
-    reset_poison = poisoned;
+  // 'offer' says what the source offers at e0 and e1, and a nonzero 'mark' makes the reset wait
+  // for a word with those bits of {rgb_tlast, rgb_tuser} on the RGB port.
+  task automatic pixel_reset(int cycles, reset_offer_t offer, logic [2:0] mark, string next_name, int next_segment);
+    logic [38:0] under_word;
+    reset_cycles = cycles;
+    reset_offer = offer;
+    reset_mark = mark;
+    reset_under = 1'b0;
     reset_next_name = next_name;
     reset_next_segment = next_segment;
     poison_index = 0;
     poison_taken = 0;
     reset_e0 = -1;
     reset_er = -1;
+    if (mark == '0) begin
+      reset_left = cycles;
+      reset_busy = 1'b1;
+    end
+    while (reset_e0 < 0) tick();
+    under_word = held_word;
     while (reset_er < 0 || int'(edges) < reset_er + 2) tick();
-    if (poisoned) $display("pixel reset of %0d cycles at edge %0d, %0d words taken at e0 and e1", cycles,
-                              reset_e0, poison_taken);
-    else $display("pixel reset of %0d cycles at edge %0d", cycles, reset_e0);
+    case (offer)
+      OFFER_POISON: $display("pixel reset of %0d cycles at edge %0d, %0d words taken at e0", cycles, reset_e0,
+                             poison_taken);
+      OFFER_NEXT:   $display("pixel reset of %0d cycles at edge %0d, the next word offered from e1", cycles, reset_e0);
+      default:      $display("pixel reset of %0d cycles at edge %0d", cycles, reset_e0);
+    endcase
+    if (reset_under) $display("  under %s, rgb_tready low at e0 and high at e1", show_word(under_word));
   endtask
 
   task automatic wait_event(int count);
@@ -637,7 +698,7 @@ module biebrza_dms_tb;
 
   task automatic start(string name, int limit);
     watchdog = limit;
-    pixel_reset(4, 1'b0, name, 0);
+    pixel_reset(4, OFFER_NONE, '0, name, 0);
   endtask
 
   // each reset alone
@@ -757,13 +818,13 @@ module biebrza_dms_tb;
     // one cycle low in mid-traffic
     wait_event(1);
     if (pixels_out <= 256 || rgb_tvalid !== 1'b1) fail("pixel traffic not flowing before the mid-traffic reset");
-    pixel_reset_alone("pixel_reset", 1, 1'b1, 1);
+    pixel_reset_alone("pixel_reset", 1, OFFER_POISON, '0, 1);
 
     // during an input pause
     wait_event(1);
     wait_cycles(20);
     if (pixels_out != 256) fail("first frame incomplete before the reset in the input pause");
-    pixel_reset_alone("pixel_reset", 5, 1'b0, 2);
+    pixel_reset_alone("pixel_reset", 5, OFFER_NONE, '0, 2);
 
     // during a full-FIFO stall, with echoes still queued
     wait_event(1);
@@ -776,20 +837,34 @@ module biebrza_dms_tb;
       end
     end
     if (echoes_out >= configs_taken) fail("no echo waiting when the stall reset starts");
-    pixel_reset_alone("pixel_reset", 3, 1'b1, 3);
+    pixel_reset_alone("pixel_reset", 3, OFFER_POISON, '0, 3);
     ready_held_low = 1'b0;
     finish_segment();
+
+    // The next segment's first word is offered from e1 while raw_tready was high at e0, and must
+    // wait until er + 2. First with the engine idle.
+    pixel_reset_alone("pixel_reset", 1, OFFER_NEXT, '0, 4);
+
+    // under a row end held on the RGB port, and then under an echo with rgb_tuser 3 and rgb_tlast
+    wait_event(1);
+    pixel_reset_alone("pixel_reset", 2, OFFER_NEXT, 3'b100, 5);
+    wait_event(1);
+    pixel_reset_alone("pixel_reset", 3, OFFER_NEXT, 3'b111, 6);
+    finish_segment();
+    if (next_offers != 3)
+      fail($sformatf("%0d of 3 words offered from e1, with raw_tready high at e0, taken at er + 2", next_offers));
+    if (under_resets != 2) fail($sformatf("%0d of 2 resets under a word held on the RGB port", under_resets));
     if (fab_resets_done != 1) fail("fab_rst_n asserted after the start of the run");
   endtask
 
   // The statistics bus must be compared in each cycle around the reset, and the next segment's
   // first word taken at edge er + 2.
-  task automatic pixel_reset_alone(string name, int cycles, bit poisoned, int next_segment);
+  task automatic pixel_reset_alone(string name, int cycles, reset_offer_t offer, logic [2:0] mark, int next_segment);
     int compared_before;
     int edges_before;
     compared_before = stat_compared;
     edges_before = int'(edges);
-    pixel_reset(cycles, poisoned, name, next_segment);
+    pixel_reset(cycles, offer, mark, name, next_segment);
     if (stat_compared - compared_before < int'(edges) - edges_before - 1)
       fail($sformatf("statistics bus compared in %0d of %0d cycles around the pixel reset",
                      stat_compared - compared_before, int'(edges) - edges_before));
@@ -841,7 +916,7 @@ module biebrza_dms_tb;
   task automatic run_defaults();
     start("defaults", 24000);
     finish_segment();
-    pixel_reset(2, 1'b0, "defaults", 1);
+    pixel_reset(2, OFFER_NONE, '0, "defaults", 1);
     finish_segment();
   endtask
 
@@ -917,7 +992,7 @@ module biebrza_dms_tb;
     check_latency = 1'b0;
     check_rows = 1'b0;
     random_ready = 1'b1;
-    pixel_reset_alone("raw_slice", 1, 1'b0, 1);
+    pixel_reset_alone("raw_slice", 1, OFFER_NONE, '0, 1);
 
     // segment 1: random rgb_tready and input idles, then rgb_tready held low until the slice is
     // full, and a pixel reset that drops the two words in it
@@ -933,7 +1008,7 @@ module biebrza_dms_tb;
     if (last_take_stops) fail("the slice holds a word that closes the port, not two pixels, before the reset");
     random_ready = 1'b0;
     random_idles = 1'b0;
-    pixel_reset_alone("raw_slice", 2, 1'b0, 2);
+    pixel_reset_alone("raw_slice", 2, OFFER_NONE, '0, 2);
     ready_held_low = 1'b0;
 
     // segment 2: frame starts inside a frame, then the second-to-last pixel of a frame into an empty
@@ -945,7 +1020,7 @@ module biebrza_dms_tb;
 
     // segment 3: a last row without raw_tlast and the next frame at once, latency from the port
     check_latency = 1'b1;
-    pixel_reset_alone("raw_slice", 1, 1'b1, 3);
+    pixel_reset_alone("raw_slice", 1, OFFER_POISON, '0, 3);
     finish_segment();
     $display("largest latency %0d cycles", latency_cycles);
     if (first_held != 4) fail($sformatf("a word held at edge er + 1 after %0d of 4 pixel resets", first_held));

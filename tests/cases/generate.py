@@ -441,6 +441,35 @@ def pixel_reset(rng, folder):
     stream.config(4, 0x0001, idle=400, drain=True)
     write_case(folder, "pixel_reset", stream, 3)
 
+    # Segments 4 to 6 begin with a word that the bench offers from edge e1 of the reset before.
+    # segment 4: traffic both ways, cut by a reset under a row end on the RGB port
+    stream = Stream(rng)
+    stream.config(4, 0x0104)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    stream.frame(texture(rng, 8, 32, (0, 0)))
+    stream.frame(texture(rng, 8, 32, (0, 0)), events=[(4, 16)])
+    write_case(folder, "pixel_reset", stream, 4, complete=False)
+
+    # segment 5: a frame, then a word whose echo has rgb_tuser 3 and rgb_tlast high, cut by a
+    # reset under that echo
+    stream = Stream(rng)
+    stream.config(4, 0x0105)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    stream.frame(texture(rng, 8, 32, (0, 0)))
+    stream.config(5, 0x1F05, idle=400, drain=True, event=True, start=1, last=1)
+    write_case(folder, "pixel_reset", stream, 5, complete=False)
+
+    # segment 6: defaults again after the longest of the three
+    stream = Stream(rng)
+    stream.config(4, 0x0106)
+    stream.config(WIDTH, 32)
+    stream.config(HEIGHT, 8)
+    stream.frame(texture(rng, 8, 32, (0, 0)))
+    stream.config(4, 0x0006, idle=400, drain=True)
+    write_case(folder, "pixel_reset", stream, 6)
+
 
 def defaults(rng, folder):
     def short_rows(height, phase):
