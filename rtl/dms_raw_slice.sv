@@ -75,16 +75,15 @@ module dms_raw_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    spare_valid <= spare_next;
-    boundary <= boundary_next;
-    raw_tready <= open_next;
-  end
+  always_ff @(posedge clk) boundary <= boundary_next;
 
   // Copies that keep raw_tready and spare_valid within 32 loads: spare_open enables the 19
   // spare registers in place of raw_tready, and spare_select steers the 19 output registers
-  // in place of spare_valid. Each equals its original in every cycle.
+  // in place of spare_valid. Each equals its original in every cycle, and synthesis would
+  // merge each pair into one register unless both are kept.
+  (* keep *) always_ff @(posedge clk) raw_tready <= open_next;
   (* keep *) always_ff @(posedge clk) spare_open <= open_next;
+  (* keep *) always_ff @(posedge clk) spare_valid <= spare_next;
   (* keep *) always_ff @(posedge clk) spare_select <= spare_next;
 
 endmodule
