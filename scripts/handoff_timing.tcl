@@ -54,8 +54,15 @@ set port_sdc "# Constraints of mode $::env(HANDOFF_MODE) at $::env(HANDOFF_CORNE
 append port_sdc "# Delays count from an ideal clock edge at the block's clock ports, and the top level times its own drivers.\n"
 append port_sdc "# The Liberty arcs hold the block's derates, late in $view_name.lib and early in ${view_name}_min.lib.\n"
 set converted 0
+set internal 0
 foreach line [split $written \n] {
   if {[regexp {^(#|current_design|set_timing_derate)} $line] || $line eq ""} {
+    continue
+  }
+
+  # Case analysis on the block's own pins (the scan flops' SE in shift mode) is already in the model.
+  if {[regexp {^set_case_analysis \S+ \[get_pins } $line]} {
+    incr internal
     continue
   }
   if {[regexp {^(set_(?:in|out)put_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command delay options pin rest]} {
@@ -78,7 +85,7 @@ if {$converted == 0} {
 set port_file [open $view.sdc w]
 puts -nonewline $port_file $port_sdc
 close $port_file
-puts "$converted port delays put on the clock ports in $view.sdc"
+puts "$converted port delays put on the clock ports in $view.sdc, $internal case analyses on inner pins left in the model"
 
 # write_timing_model leaves the derates out, so handoff_liberty.py puts the arcs right from the
 # block's own port timing: slacks and input delays at the inputs, arrivals at the outputs, and the
