@@ -74,6 +74,7 @@ if {$routed} {
   }
   if {[llength $slew_pins] + $cap_pins > 0} {
     repair_design -slew_margin 0
+    puts "ECO slew drivers resized after repair: [eco_upsize_slew]"
   }
   if {$setup_ends > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -203,8 +203,8 @@ proc eco_slew_violators {} {
   return $pins
 }
 
-# Slew: the driver of each pin over its limit becomes LVT.
-proc eco_swap_slew {} {
+# drivers of the pins over their slew limit
+proc eco_slew_drivers {} {
   set drivers {}
   foreach name [eco_slew_violators] {
     set pin [get_pins -quiet $name]
@@ -223,11 +223,45 @@ proc eco_swap_slew {} {
       }
     }
   }
+  return $drivers
+}
+
+# Slew: the driver of each pin over its limit becomes LVT.
+proc eco_swap_slew {} {
   set swapped 0
-  foreach name $drivers {
+  foreach name [eco_slew_drivers] {
     incr swapped [eco_flavour_swap [get_cells $name] L]
   }
   return $swapped
+}
+
+# repair_design leaves nets that case analysis holds constant, such as the scan_en tree in both
+# modes. A buffer that still drives a slew violation after it takes the next drive strength with a
+# placed twin. Returns the number of buffers resized.
+proc eco_upsize_slew {} {
+  set resized 0
+  foreach name [eco_slew_drivers] {
+    set inst [get_cells $name]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R)$} [get_property $inst ref_name] -> size flavour]} {
+      continue
+    }
+    foreach bigger {3 4 5 6 8 10 12 16 24} {
+      set target ""
+      foreach candidate [list BUFx${bigger}_ASAP7_75t_$flavour BUFx${bigger}f_ASAP7_75t_$flavour] {
+        if {$bigger > $size && [dict exists $::eco_twinned $candidate]} {
+          set target [get_lib_cells -quiet */$candidate]
+          break
+        }
+      }
+      if {[llength $target] > 0} {
+        replace_cell $inst [lindex $target 0]
+        puts "ECO slew driver $name resized to [get_name [lindex $target 0]]"
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
 }
 
 # Clock slew: a register clock pin over the limit hangs on a long net. It is moved to the output of
@@ -312,11 +346,14 @@ proc eco_use_twinned_masters {} {
     }
   }
   set barred 0
+  set ::eco_twinned {}
   foreach cell [get_lib_cells */*] {
     set name [get_name $cell]
     if {![dict exists $patterns $name] || [dict size [dict get $patterns $name]] < 4} {
       set_dont_use $cell
       incr barred
+    } else {
+      dict set ::eco_twinned $name 1
     }
   }
   return $barred
