@@ -165,24 +165,24 @@ insertion delay below, so that the block's registers are clocked, on average,
 together with the registers of the sensor front end, the tone block and the
 fabric. The port budgets count from this mean arrival. Each figure is the mean
 over the registers of the midpoint between early and late arrival, from the
-sign-off of run ``eco-e6``. The last column gives the largest distance of a
-port register from that mean.
+sign-off of run ``pace-b`` (``runs/16_reset_pacing_shift.rst``).
 
-=======  ======  =================  ======================  ===================
-Clock    Corner  Mean arrival (ns)  Registers (ns)          Port registers (ps)
-=======  ======  =================  ======================  ===================
-pix_clk  SS      0.480              0.429 to 0.542          31.5
-pix_clk  TT      0.358                                      33.4
-pix_clk  FF      0.290                                      34.0
-fab_clk  SS      0.181              0.171 to 0.191          6.0
-fab_clk  TT      0.132                                      6.1
-fab_clk  FF      0.106                                      6.5
-=======  ======  =================  ======================  ===================
+=======  ======  =================  ======================
+Clock    Corner  Mean arrival (ns)  Registers (ns)
+=======  ======  =================  ======================
+pix_clk  SS      0.520              0.481 to 0.577
+pix_clk  TT      0.387
+pix_clk  FF      0.311
+fab_clk  SS      0.174              0.166 to 0.182
+fab_clk  TT      0.128
+fab_clk  FF      0.103
+=======  ======  =================  ======================
 
 The range over all registers was measured at SS only, by the clock tree check
 on nominal arrivals and the extracted parasitics. Every port register lies
-within the 50 ps that sign-off allows, and the worst of them is the output
-unit's ``rgb_tdata[35]`` register. The arrivals are the same in shift mode.
+within 26.3 ps of the mean at every corner, against the 50 ps that sign-off
+allows. In shift mode every register is clocked, those behind the clock gates
+included, and the arrivals are the same as in func mode.
 
 Port budgets
 ------------

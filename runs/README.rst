@@ -320,3 +320,27 @@ macros over the core.
      - 114,242
      -
      - ``15_release_build_rel_a.rst``
+   * - pace-a
+     - da68499
+     - ``make eco``, then ``make signoff RECORD=1`` at b23af85; the
+       project's fanout check and the shift-mode views failed
+     - +12.8 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 beyond a stock block's (sign-off PASS)
+     - 112,735
+     - 16,860
+     - ``16_reset_pacing_shift.rst``
+   * - pace-b
+     - e9ec356
+     - ``make eco`` from a clean clone, the ECO stage again at 8359dc6, then
+       ``make signoff RECORD=1``; the project's fanout check failed
+     - +6.6 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 beyond a stock block's (sign-off PASS)
+     - 111,932
+     - 16,776
+     - ``16_reset_pacing_shift.rst``
