@@ -130,6 +130,10 @@ window's 3.0 ns leaves 0.8 ns. The clock tree check read pix_clk 0.481 to
 ``make check-views check-views-negative``, run by hand on the clone after the
 hand-off stopped, passed and rejected the broken views.
 
+Short excerpts of ``pace-b``'s sign-off timing and IR reports and of its
+global-route and final logs are in ``16_reset_pacing_shift_reports.txt``
+(``scripts/report_excerpts.py``).
+
 Clean CI
 --------
 
