@@ -132,7 +132,9 @@ hand-off stopped, passed and rejected the broken views.
 
 Short excerpts of ``pace-b``'s sign-off timing and IR reports and of its
 global-route and final logs are in ``16_reset_pacing_shift_reports.txt``
-(``scripts/report_excerpts.py``).
+(``scripts/report_excerpts.py``), and those of ``pace-a`` in
+``16_reset_pacing_shift_reports_pace_a.txt``. The layout picture in the
+README is ``pace-b``'s; ``pace-a``'s was not kept.
 
 Clean CI
 --------
