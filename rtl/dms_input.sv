@@ -4,8 +4,9 @@
 // and the unit adds the padding, the border gap after each row, the flush rows and the
 // drain itself. A row that the unit makes (a flush row, or a zero row that completes a frame
 // cut short by an early start) begins one line period after the row before it, the period
-// being the cycles between the starts of the frame's last two rows from the port, so that
-// every row of a steady frame leaves the same number of cycles after it entered. Slots wait
+// being the fewest cycles between the starts of two consecutive rows of the frame from the
+// port, so that every row of a steady frame leaves the same number of cycles after it
+// entered, and a pause of the source delays the rows after it by the pause alone. Slots wait
 // in a two-entry queue that the pipeline empties by one on every advance, so a word taken
 // while the advance enable falls is kept. The slot valid and the pattern phase leave in
 // several register copies, each for its own share of the loads behind them.
@@ -333,8 +334,9 @@ module dms_input #(
       columns_left_next = columns_left - 10'd1;
       last_column_next = columns_left == 10'd1;
       first_column_next = 1'b0;
-      // a row from the port begins: the cycles since the row before are the line period
-      if (first_column & (state == ACCEPT)) begin
+      // a row from the port begins: the cycles since the row before are the line period if
+      // they are the fewest of the frame so far
+      if (first_column & (state == ACCEPT) & ((line_period == '0) | (line_count < line_period))) begin
         line_period_next = line_count;
       end
     end

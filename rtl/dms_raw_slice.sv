@@ -33,8 +33,8 @@ module dms_raw_slice (
   logic        boundary_next;
   logic        ready_next;
   logic        open_next;
-  logic        spare_open;
-  logic        spare_select;
+  logic [1:0]  spare_open;
+  logic [1:0]  spare_select;
 
   assign take = raw_tvalid & raw_tready;
 
@@ -63,27 +63,36 @@ module dms_raw_slice (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {out_tlast, out_tuser, out_tdata} <= spare_select ? spare_word : {raw_tlast, raw_tuser, raw_tdata};
+      out_tdata[9:0] <= spare_select[0] ? spare_word[9:0] : raw_tdata[9:0];
+      {out_tlast, out_tuser, out_tdata[15:10]} <= spare_select[1] ? spare_word[18:10]
+                                                                  : {raw_tlast, raw_tuser, raw_tdata[15:10]};
     end
   end
 
   // The spare entry copies the port in every cycle while it is empty, rather than on a
   // transfer, so that raw_tvalid does not reach its 19 load enables.
   always_ff @(posedge clk) begin
-    if (spare_open) begin
-      spare_word <= {raw_tlast, raw_tuser, raw_tdata};
+    if (spare_open[0]) begin
+      spare_word[9:0] <= raw_tdata[9:0];
+    end
+    if (spare_open[1]) begin
+      spare_word[18:10] <= {raw_tlast, raw_tuser, raw_tdata[15:10]};
     end
   end
 
   always_ff @(posedge clk) boundary <= boundary_next;
 
-  // Copies that keep raw_tready and spare_valid within 32 loads: spare_open enables the 19
-  // spare registers in place of raw_tready, and spare_select steers the 19 output registers
-  // in place of spare_valid. Each equals its original in every cycle, and synthesis would
-  // merge each pair into one register unless both are kept.
+  // Copies that keep raw_tready and spare_valid within 32 loads. Each scan flop reaches its
+  // enable or select through about two gates, so each copy serves about ten registers: the
+  // two bits of spare_open enable the spare registers in place of raw_tready (10 and 9), and
+  // the two bits of spare_select steer the output registers in place of spare_valid (10 and
+  // 9). Each copy equals its original in every cycle, and synthesis would merge the copies
+  // into one register unless every one is kept.
   (* keep *) always_ff @(posedge clk) raw_tready <= open_next;
-  (* keep *) always_ff @(posedge clk) spare_open <= open_next;
+  (* keep *) always_ff @(posedge clk) spare_open[0] <= open_next;
+  (* keep *) always_ff @(posedge clk) spare_open[1] <= open_next;
   (* keep *) always_ff @(posedge clk) spare_valid <= spare_next;
-  (* keep *) always_ff @(posedge clk) spare_select <= spare_next;
+  (* keep *) always_ff @(posedge clk) spare_select[0] <= spare_next;
+  (* keep *) always_ff @(posedge clk) spare_select[1] <= spare_next;
 
 endmodule

@@ -2,13 +2,12 @@
 #
 # Sign-off holds the scan flops' SE pins at 1 in shift mode, so it times scan_en to the clock gates
 # only. This check lifts that case analysis and times scan_en to every scan flop and clock gate SE pin,
-# with the SDC's 3.0 ns budget as the latest change after a shift clock edge and SCAN_EN_HOLD_PS as
-# the earliest, the tester's window in the integration notes.
+# with the window of scan_en's input delays in CHECK_SDC, the shift-mode constraints of sign-off.
 
 set check_name check_scan_enable
 source [file join [file dirname [file normalize [info script]]] check_load.tcl]
 
-foreach name {CHECK_SDC CHECK_LIBS SCAN_EN_HOLD_PS} {
+foreach name {CHECK_SDC CHECK_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     finish 0 "$name is not set"
   }
@@ -38,15 +37,6 @@ set setup_error [catch {
 } message]
 if {$setup_error} {
   finish 0 "timing setup failed: $message"
-}
-
-# The tester keeps scan_en steady for SCAN_EN_HOLD_PS after an edge. The negative test moves the
-# latest change to SCAN_EN_INPUT_DELAY_PS.
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival pix_clk] -min $::env(SCAN_EN_HOLD_PS) [get_ports scan_en]
-if {[info exists ::env(SCAN_EN_INPUT_DELAY_PS)] && $::env(SCAN_EN_INPUT_DELAY_PS) ne ""} {
-  set_input_delay {*}[at_mean_arrival pix_clk] -max $::env(SCAN_EN_INPUT_DELAY_PS) [get_ports scan_en]
-  puts "scan_en input delay set to $::env(SCAN_EN_INPUT_DELAY_PS) ps"
 }
 
 set flop_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \

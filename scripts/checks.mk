@@ -144,24 +144,35 @@ check-clock-tree-negative: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	grep -q '^FAIL no clock tree for pix_clk and fab_clk' $(CHECKS_BUILD)/clock_tree_bad.log
 	@echo "check_clock_tree rejected the bad input as expected"
 
-# scan_en to every scan flop and clock gate SE pin in shift mode, at SS and FF. The tester keeps
-# scan_en steady for 100 ps after a shift clock edge (integration notes, "Port budgets").
+# scan_en to every scan flop and clock gate SE pin in shift mode, at SS and FF, in the window of its
+# input delays in the shift-mode constraints
 CHECKS_FF_LIBS := $(subst _SS_,_FF_,$(CHECKS_SS_LIBS))
-SCAN_EN_HOLD_PS ?= 100
-CHECKS_SCAN_ENABLE = CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_ROOT)/constraints/shift.sdc CHECK_SPEF='$(CHECKS_SPEF)' \
-	SCAN_EN_HOLD_PS=$(SCAN_EN_HOLD_PS) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_scan_enable.tcl
+CHECKS_SHIFT_SDC := $(CHECKS_ROOT)/constraints/shift.sdc
+CHECKS_SCAN_ENABLE = CHECK_DB=$(CHECKS_DB) CHECK_SPEF='$(CHECKS_SPEF)' $(CHECKS_OPENROAD) \
+	$(CHECKS_ROOT)/scripts/check_scan_enable.tcl
 
 check-scan-enable: $(CHECKS_STAMP)
-	CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE)
-	CHECK_LIBS='$(CHECKS_FF_LIBS)' $(CHECKS_SCAN_ENABLE)
+	CHECK_SDC=$(CHECKS_SHIFT_SDC) CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE)
+	CHECK_SDC=$(CHECKS_SHIFT_SDC) CHECK_LIBS='$(CHECKS_FF_LIBS)' $(CHECKS_SCAN_ENABLE)
 
-# The negative case leaves scan_en 10 ps of the shift period.
+# Two bad copies of the constraints: scan_en changing as late as 9.99 ns after a shift edge (setup), and
+# as early as 200 ps before it (hold).
 check-scan-enable-negative: $(CHECKS_STAMP)
 	mkdir -p $(CHECKS_BUILD)
-	if SCAN_EN_INPUT_DELAY_PS=9990 CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE) > $(CHECKS_BUILD)/scan_enable_bad.log 2>&1; then \
+	sed 's/-max 3000 \[get_ports scan_en\]/-max 9990 [get_ports scan_en]/' $(CHECKS_SHIFT_SDC) > $(CHECKS_BUILD)/shift_late_scan_en.sdc
+	sed 's/-min [0-9]* \[get_ports scan_en\]/-min -200 [get_ports scan_en]/' $(CHECKS_SHIFT_SDC) > $(CHECKS_BUILD)/shift_early_scan_en.sdc
+	grep -q -- '-max 9990 \[get_ports scan_en\]' $(CHECKS_BUILD)/shift_late_scan_en.sdc
+	grep -q -- '-min -200 \[get_ports scan_en\]' $(CHECKS_BUILD)/shift_early_scan_en.sdc
+	if CHECK_SDC=$(CHECKS_BUILD)/shift_late_scan_en.sdc CHECK_LIBS='$(CHECKS_SS_LIBS)' $(CHECKS_SCAN_ENABLE) \
+	  > $(CHECKS_BUILD)/scan_enable_late.log 2>&1; then \
 	  echo "check_scan_enable passed scan_en with 10 ps left of the shift period"; exit 1; \
 	fi
-	grep -q '^FAIL scan_en setup -[0-9.]* ps and hold' $(CHECKS_BUILD)/scan_enable_bad.log
+	grep -q '^FAIL scan_en setup -[0-9.]* ps and hold' $(CHECKS_BUILD)/scan_enable_late.log
+	if CHECK_SDC=$(CHECKS_BUILD)/shift_early_scan_en.sdc CHECK_LIBS='$(CHECKS_FF_LIBS)' $(CHECKS_SCAN_ENABLE) \
+	  > $(CHECKS_BUILD)/scan_enable_early.log 2>&1; then \
+	  echo "check_scan_enable passed scan_en changing 200 ps before a shift edge"; exit 1; \
+	fi
+	grep -q '^FAIL scan_en setup [0-9.]* ps and hold -[0-9.]* ps' $(CHECKS_BUILD)/scan_enable_early.log
 	@echo "check_scan_enable rejected the bad input as expected"
 
 # Every check and negative test, on past a failure, then one verdict for each
