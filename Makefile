@@ -40,7 +40,7 @@ early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 test: model-check stripe-check cases-check mutants coverage check-reset-x check-reset-x-negative check-latency check-latency-negative \
-	check-latency-pacing-negative
+	check-latency-pacing-negative check-latency-pause-negative
 
 
 include flow/flow.mk

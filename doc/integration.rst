@@ -192,7 +192,8 @@ counted from the mean clock arrival at the block's registers. An input budget
 of 450 ps means the neighbour's data reaches our pin at most 450 ps after that
 edge. An output budget of 400 ps means our data reaches the pin early enough
 to leave the neighbour 400 ps before the next edge, so at 600 ps minus the
-uncertainty. Every minimum delay is 0 ps. Every input is driven by a BUFx2 in
+uncertainty. Every minimum delay is 0 ps, except scan_en's in shift mode
+(100 ps, below). Every input is driven by a BUFx2 in
 the constraints, the clock pins too, and every output drives 10 fF.
 
 =================================  =========  ==========  ==========  ==========  =================
@@ -210,20 +211,22 @@ In func mode, case analysis holds scan_en at 0, so scan_en is untimed and its
 200 ps figure times nothing there. The other scan ports are timed at 200 ps so
 that they stay constrained. In shift mode, case analysis holds the scan flops'
 SE pins at 1 instead and leaves scan_en free, so every flop behind a clock gate
-is clocked. scan_en is then timed on pix_clk to the clock gates' SE pins
-against its 3.0 ns budget (input delay 3.0 ns max and 0 min, of the 10 ns
-shift period), because every clock gate is in the pixel domain. Its delay to
-the scan flops' SE pins is not timed by sign-off in either mode.
+is clocked. scan_en is then timed on pix_clk to the clock gates' SE pins,
+because every clock gate is in the pixel domain. Its delay to the scan flops'
+SE pins is not timed by sign-off in either mode.
 
-The tester must change scan_en between 100 ps and 3.0 ns after a shift clock
-edge, counted like every budget from the mean clock arrival at the registers,
-and keep it steady until the next change. scan_en reaches about 19,900 SE pins
-through a long buffer chain, so a change takes several nanoseconds to settle at
-SS, and a few scan flops sit close enough to the port that a change right at
-the edge would break their hold. The scan enable check (``make
-check-scan-enable``) times scan_en with this window to every scan flop and
-clock gate SE pin at SS and FF on the routed database. In shift mode the
-functional ports keep their budgets.
+In shift mode the tester must change scan_en between 100 ps and 3.0 ns after
+a shift clock edge, counted like every budget from the mean clock arrival at
+the registers, and keep it steady until the next change. The shift-mode
+constraints give scan_en these as its minimum and maximum input delays, and
+the hand-off's shift-mode port constraints carry them. scan_en reaches about
+19,900 SE pins through a long buffer chain, so a change takes several
+nanoseconds to settle at SS. A few scan flops sit close enough to the port
+that a change right at the edge would break their hold, hence the 100 ps. The
+scan enable check (``make check-scan-enable``) times scan_en in the window of
+the shift-mode constraints to every scan flop and clock gate SE pin at SS and
+FF on the routed database. In shift mode the functional ports keep their
+budgets.
 
 The raw inputs now go to a register slice at the port, so raw_tvalid,
 raw_tuser, raw_tlast and raw_tdata load registers only. In the release 1.0
@@ -348,8 +351,8 @@ others. In the testbench's workload run (W = 512, 16-cycle gaps) no output row
 leaves more than 528 cycles after the one before (``signoff`` bench run
 ``slice-fix/bench2``).
 
-The flush rows follow each other at the frame's own line period L, measured
-between the starts of its last two rows, so the flush and drain take one line
+The flush rows follow each other at the frame's own line period L, the fewest
+cycles between the starts of two consecutive rows of the frame, so the flush and drain take one line
 period a row. With rgb_tready high, a 16-cycle gap and no configuration word
 inside the frame, the last pixel leaves (4 + P) (L + 5) + 14 cycles after the
 edge that took it, and the port reopens one edge later
@@ -367,7 +370,10 @@ P      W       L      last pixel out (cycles)   raw_tready high (cycles)
 =====  ======  =====  ========================  =========================
 
 A line period over 4,095 cycles paces the flush rows at 4,095. A frame cut
-short by an early frame start is completed with zero rows at the same pace.
+short by an early frame start is completed with zero rows at the same pace. A
+pause of the source delays the rows that wait through it by the pause, and
+the rows after it, the flush rows and a frame started after it keep their
+latency (``make check-latency``).
 
 When the tone block holds rgb_tready low, the block still takes up to two
 words that it cannot use yet, and keeps them in order. A source that stops

@@ -123,9 +123,10 @@ of the row in every unit. raw_tready is low for 4 + P + 2 cycles after the
 row's last pixel, so a gap of at least 4 + P + 2 cycles (7 with P = 1) keeps
 the source at full rate, and a 16-cycle gap does so with room to spare. After
 the last row of a frame, the engine runs 4 + P flush rows of its own, each
-one line period after the row before as the frame's last two rows set it, and
-then keeps advancing until the frame's last pixel has entered the output FIFO.
-raw_tready is low meanwhile.
+one line period after the row before, and then keeps advancing until the frame's last pixel has entered the output FIFO.
+raw_tready is low meanwhile. The line period here is the shortest time
+between the starts of two consecutive rows of the frame, so a pause of the
+source does not slow the flush.
 
 raw_tready
 ~~~~~~~~~~

@@ -94,13 +94,17 @@ and the runs record it. These are the changes since the freeze:
        more cycles, and the stop behind column W-1 overlaps the flush. Rows
        leave 528 cycles apart in the workload run, and its latency grows from
        2,679 to 2,681 cycles (``signoff`` bench run ``slice-fix/bench2``).
-   * - Register copies in the slice: ``spare_open`` enables the spare
-       entry's 19 registers in place of raw_tready, and ``spare_select``
-       steers the output entry's 19 registers in place of ``spare_valid``.
+   * - Register copies in the slice: two copies of ``spare_open`` enable the
+       spare entry's 19 registers (10 and 9) in place of raw_tready, and two
+       copies of ``spare_select`` steer the output entry's 19 registers in
+       place of ``spare_valid``.
      - The fanout report of the release build ``rel-a`` (``make signoff`` at
        commit 1c4d667): raw_tready drove 41 leaf loads and ``spare_valid``
        40, against the requirement that no register drives more than 32
-       loads after cloning. Both registers came with the slice.
+       loads after cloning. Both registers came with the slice. With one copy
+       each, ``spare_open`` and ``spare_select`` drove 39 (run ``pace-b``),
+       since each register hangs on its enable or select through about two
+       gates.
      - None. Each copy equals its original in every cycle, so timing at the
        ports, latency and throughput stay as they were.
    * - pix_rst_n from the port also clears raw_tready (and its copy
@@ -115,8 +119,8 @@ and the runs record it. These are the changes since the freeze:
        specification, "Resets").
    * - The input unit's own rows (flush rows, and the zero rows that complete
        a frame cut short by an early frame start) begin one line period after
-       the row before, the period being the cycles between the starts of the
-       frame's last two rows from the port.
+       the row before, the period being measured on the frame's rows from the
+       port (next row).
      - The requirement that the tone block carries line metadata through a
        matched delay. The flush rows followed each other W + 4 + P cycles
        apart, so with a steady source the last 4 + P rows of a frame left
@@ -126,6 +130,17 @@ and the runs record it. These are the changes since the freeze:
        entered (``make check-latency``). The flush and drain take one line
        period a row, so the port reopens later after a frame's last pixel
        (integration notes, "Raw stream timing").
+   * - The line period that paces those rows is the fewest cycles between the
+       starts of two consecutive rows of the frame from the port, in place of
+       the period of the frame's last two rows.
+     - The interface specification, "Throughput and latency": a pause of the
+       source delays a pixel by the pause. A pause before a frame's last row
+       was repeated by every flush row behind it, so at P = 1 the rows before
+       it left up to five times the pause late, and a frame started after a
+       pause waited the paused period for every zero row of the cut frame.
+     - A pause delays the rows that wait through it by the pause alone. A
+       steady frame's latency and the port's reopening after its last pixel
+       stay as they were.
 
 Pixel processing
 ----------------
@@ -329,8 +344,10 @@ Rows count from the slot with sof. Rows H and above are flush rows: their data
 is ignored, but windows use them to emit the last rows of the frame. The input
 unit sends 4 + P flush rows after the last row of each frame, each one line
 period after the row before, the period being the cycles between the starts
-of the frame's last two rows. Every row of a steady frame then leaves the same
-number of cycles after it entered.
+of two consecutive rows of the frame from the port, the fewest that the frame
+has shown so far. Every row of a steady frame then leaves the same number of
+cycles after it entered, and a pause of the source delays only the rows that
+wait through it, by the pause.
 
 Window units
 ~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Latency of biebrza_dms against (4 + P) line periods plus 56 cycles, its spread over the rows of a steady frame,
-and the cycles that a frame's end takes."""
+the cycles that a frame's end takes, and the delay that a pause of the source adds."""
 
 import argparse
 import re
@@ -28,7 +28,21 @@ FRAME_END_WIDTHS = (32, 512)
 FRAME_END_ROWS = 16
 FRAME_END_GAP = 16
 
+# frames of the pause cases, the second cut short by an early start
+PAUSE_CYCLES = 1000
+PAUSE_WIDTH = 32
+PAUSE_GAP = 16
+PAUSE_ROWS = 10
+CUT_ROWS = 40
+CUT_ROWS_TAKEN = 4
+CUT_COLUMNS_TAKEN = 10
+NEXT_ROWS = 8
+
 Frame = namedtuple("Frame", "passes width rows gap echo")
+Pause = namedtuple("Pause", "passes case cycles")
+
+IDLE = 1 << 19
+CONFIG = 0b10 << 16
 
 TESTBENCH = """\
 // Latency testbench written by scripts/check_latency.py
@@ -90,6 +104,7 @@ module latency_tb;
   reg [8*512-1:0]  stimulus;
   integer          words;
   integer          pixels;
+  integer          outputs;
   integer          cycle_limit;
   integer          index;
   integer          cycle;
@@ -105,6 +120,7 @@ module latency_tb;
       $finish;
     end
     $readmemh(stimulus, source, 0, words - 1);
+    if (!$value$plusargs("outputs=%d", outputs)) outputs = pixels;
 
     // both resets, then rgb_tready high for good
     repeat (4) @(negedge pix_clk);
@@ -114,13 +130,14 @@ module latency_tb;
     rgb_tready = 1'b1;
 
     // Each transfer and each change of raw_tready is logged with the index of the rising edge that
-    // sees it. The run goes on until every pixel has left and the port is open again after the last.
+    // sees it. The run goes on until every pixel has left and the port is open again after the last
+    // one in. A frame cut short by an early start leaves more pixels than it took.
     index = 0;
     pixels_in = 0;
     pixels_out = 0;
     ready = 1'b0;
     reopened = 1'b0;
-    for (cycle = 0; cycle < cycle_limit && !(pixels_out == pixels && reopened); cycle = cycle + 1) begin
+    for (cycle = 0; cycle < cycle_limit && !(pixels_out == outputs && reopened); cycle = cycle + 1) begin
       raw_tvalid = index < words && !source[index][19];
       {raw_tlast, raw_tuser, raw_tdata} = index < words ? source[index][18:0] : 19'd0;
       #0.25;
@@ -142,10 +159,10 @@ module latency_tb;
       end
       @(negedge pix_clk);
     end
-    if (pixels_out < pixels || !reopened) $write("TIMEOUT");
+    if (pixels_out < outputs || !reopened) $write("TIMEOUT");
     else $write("DONE");
     $display(" after %0d cycles, %0d of %0d words in, %0d of %0d pixels out", cycle, index, words, pixels_out,
-             pixels);
+             outputs);
     $finish;
   end
 endmodule
@@ -190,6 +207,38 @@ def stimulus(frame):
     return entries, 3 if inside else 2
 
 
+def row_entries(width, gap, first=False):
+    entries = [(1 << 18 if column == width - 1 else 0) | (1 << 16 if first and column == 0 else 0) | 0x800
+               for column in range(width)]
+    return entries + [IDLE] * gap
+
+
+def pause_stimulus(case):
+    """Return the raw entries of a pause case, its configuration words, and its pixels in and out."""
+    entries = [CONFIG | 0 << 13 | PAUSE_WIDTH]
+    if case.case == "last_row":
+        entries.append(CONFIG | 1 << 13 | PAUSE_ROWS)
+        for pause in (0, case.cycles):
+            for row in range(PAUSE_ROWS):
+                if row == PAUSE_ROWS - 1:
+                    entries.extend([IDLE] * pause)
+                entries.extend(row_entries(PAUSE_WIDTH, PAUSE_GAP, row == 0))
+        pixels = 2 * PAUSE_WIDTH * PAUSE_ROWS
+        return entries, 2, pixels, pixels
+
+    # early start
+    entries.append(CONFIG | 1 << 13 | CUT_ROWS)
+    for row in range(CUT_ROWS_TAKEN):
+        entries.extend(row_entries(PAUSE_WIDTH, PAUSE_GAP, row == 0))
+    entries.extend([IDLE] * case.cycles)
+    entries.extend(row_entries(PAUSE_WIDTH, 0)[:CUT_COLUMNS_TAKEN])
+    entries.append(CONFIG | 1 << 13 | NEXT_ROWS)
+    for row in range(NEXT_ROWS):
+        entries.extend(row_entries(PAUSE_WIDTH, PAUSE_GAP, row == 0))
+    pixels = (CUT_ROWS_TAKEN + NEXT_ROWS) * PAUSE_WIDTH + CUT_COLUMNS_TAKEN
+    return entries, 3, pixels, (CUT_ROWS + NEXT_ROWS) * PAUSE_WIDTH
+
+
 def parse(text):
     transfers = {"IN": [], "OUT": [], "READY": []}
     for line in text.splitlines():
@@ -207,6 +256,17 @@ def parse(text):
 
 def line_period(row_ends):
     return max((later - earlier for earlier, later in zip(row_ends, row_ends[1:])), default=0)
+
+
+def reopen_after(changes, last_in):
+    """Return the cycles from the pixel taken at last_in to the first later edge that sees raw_tready high."""
+    reopen = None
+    for cycle, value in changes:
+        if cycle <= last_in + 1:
+            reopen = last_in + 1 if value else None
+        elif value and reopen is None:
+            reopen = cycle
+    return None if reopen is None else reopen - last_in
 
 
 def judge(frame, configs, transfers):
@@ -240,13 +300,7 @@ def judge(frame, configs, transfers):
 
     # Frame end: the port opens again at the first edge after the last pixel that sees raw_tready high.
     last_in = taken[-1]
-    reopen = None
-    for cycle, value in transfers["READY"]:
-        if cycle <= last_in + 1:
-            reopen = last_in + 1 if value else None
-        elif value and reopen is None:
-            reopen = cycle
-    figures["reopen"] = None if reopen is None else reopen - last_in
+    figures["reopen"] = reopen_after(transfers["READY"], last_in)
     figures["drain"] = pixels[-1][0] - last_in
 
     problems = []
@@ -279,6 +333,68 @@ def judge_rows(figures):
     return f"pixels not at the {reference} cycles of pixel (0, 1): {listed}", False
 
 
+def pause_stream(case, configs, transfers):
+    """Return the cycles of the pixels in and out and of the raw_tready changes, or a problem with the stream."""
+    taken = [cycle for cycle, user, _ in transfers["IN"] if not user & 2]
+    pixels = [(cycle, user, last) for cycle, user, last in transfers["OUT"] if not user & 2]
+    echoes = len(transfers["OUT"]) - len(pixels)
+    _, _, pixels_in, pixels_out = pause_stimulus(case)
+    frame_rows = [PAUSE_ROWS, PAUSE_ROWS] if case.case == "last_row" else [CUT_ROWS, NEXT_ROWS]
+    starts = {sum(frame_rows[:index]) * PAUSE_WIDTH for index in range(len(frame_rows))}
+    if len(taken) != pixels_in or len(pixels) != pixels_out:
+        return None, f"{len(taken)} pixels in and {len(pixels)} out, {pixels_in} and {pixels_out} expected"
+    for position, (_, user, last) in enumerate(pixels):
+        if user != (position in starts) or last != (position % PAUSE_WIDTH == PAUSE_WIDTH - 1):
+            return None, f"pixel {position} of the output left with tuser {user:02b} and tlast {last}"
+    if echoes != configs:
+        return None, f"{echoes} echoes for {configs} configuration words"
+    return (taken, [cycle for cycle, _, _ in pixels], transfers["READY"]), None
+
+
+def judge_last_row(case, taken, left, changes):
+    """Return the line for a frame whose last row follows the pause, and whether it passes.
+
+    Each pixel is compared with the same pixel of the steady frame before it. A row taken before
+    the pause may leave exactly the pause later, the last row and the reopening of the port not at all.
+    """
+    size = PAUSE_WIDTH * PAUSE_ROWS
+    delays = [(left[size + index] - taken[size + index]) - (left[index] - taken[index]) for index in range(size)]
+    rows = [delays[row * PAUSE_WIDTH:(row + 1) * PAUSE_WIDTH] for row in range(PAUSE_ROWS)]
+    listed = " ".join(str(row[0]) if len(set(row)) == 1 else f"{min(row)}..{max(row)}" for row in rows)
+    steady = reopen_after(changes, taken[size - 1])
+    paused = reopen_after(changes, taken[-1])
+
+    problems = []
+    early_rows = [row for row, row_delays in enumerate(rows[:-1]) if not set(row_delays) <= {0, case.cycles}]
+    if early_rows:
+        problems.append(f"rows {', '.join(map(str, early_rows))} taken before the pause leave neither on time nor "
+                        f"{case.cycles} cycles late")
+    if set(rows[-1]) != {0}:
+        problems.append(f"row {PAUSE_ROWS - 1} leaves late")
+    if paused is None or paused != steady:
+        problems.append(f"raw_tready high again {paused} cycles after the last pixel, {steady} in the steady frame")
+    body = f"row delays against the steady frame {listed}"
+    if not problems:
+        body += f"; raw_tready high again {paused} cycles after the last pixel in both frames"
+    return body + "".join(f"; {problem}" for problem in problems), not problems
+
+
+def judge_early_start(reference, paused):
+    """Return the line for a frame started early after a pause, and whether it passes."""
+    first = CUT_ROWS_TAKEN * PAUSE_WIDTH + CUT_COLUMNS_TAKEN
+    (taken, left, _), (reference_taken, reference_left, _) = paused, reference
+    start = CUT_ROWS * PAUSE_WIDTH
+    latencies = [out - entered for entered, out in zip(taken[first:], left[start:])]
+    expected = [out - entered for entered, out in zip(reference_taken[first:], reference_left[start:])]
+    late = sum(latency != steady for latency, steady in zip(latencies, expected))
+    body = f"pixel (0, 0) leaves {latencies[0]} cycles after it entered, {expected[0]} without the pause"
+    if late:
+        return body + f"; {late} of {len(latencies)} pixels of the new frame not as without the pause", False
+    others = sorted(set(latencies[1:]))
+    spread = str(others[0]) if len(others) == 1 else f"{others[0]} to {others[-1]}"
+    return body + f", the other pixels of the new frame {spread} as without it", True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL before the run")
@@ -297,6 +413,10 @@ def main():
     parser.add_argument("--frame-end", type=int, nargs="*", default=[], metavar="P",
                         help=f"cleanup passes for the frame-end figures, at widths "
                              f"{' and '.join(map(str, FRAME_END_WIDTHS))}")
+    parser.add_argument("--pause", type=int, nargs="*", default=[], metavar="P",
+                        help="cleanup passes for the pause cases, a pause ahead of a frame's last row and ahead of "
+                             "an early frame start")
+    parser.add_argument("--pause-cycles", type=int, default=PAUSE_CYCLES, help="idle cycles of the pause")
     parser.add_argument("--jobs", type=int, default=2, help="simulations run at once")
     args = parser.parse_args()
     args.out = args.out.absolute()
@@ -305,7 +425,7 @@ def main():
             parser.error(f"width {width} is not an even value from 32 to 512")
     if args.gap < 0:
         parser.error("the gap cannot be negative")
-    for passes in args.pacing + args.frame_end:
+    for passes in args.pacing + args.frame_end + args.pause:
         if not 1 <= passes <= 3:
             parser.error(f"{passes} cleanup passes, not 1 to 3")
     if args.pacing_width % 2 or not 32 <= args.pacing_width <= 512:
@@ -314,7 +434,9 @@ def main():
         for gap in args.pacing_gaps:
             if gap < 4 + passes + 2:
                 parser.error(f"a {gap}-cycle gap is below 4 + P + 2 at P = {passes}")
-    if not (args.widths or args.pacing or args.frame_end):
+    if args.pause_cycles < 1:
+        parser.error("the pause must last at least one cycle")
+    if not (args.widths or args.pacing or args.frame_end or args.pause):
         parser.error("nothing to simulate")
 
     check_common.check_tools(CHECK)
@@ -335,6 +457,9 @@ def main():
                   for passes in args.frame_end for width in FRAME_END_WIDTHS]
     frames = sorted(set(bound_frames + pacing_frames + end_frames),
                     key=lambda frame: -(frame.rows + 4 + frame.passes) * (frame.width + frame.gap))
+    pause_cases = [Pause(passes, case, cycles) for passes in args.pause
+                   for case, cycles in (("last_row", args.pause_cycles), ("early_start", 0),
+                                        ("early_start", args.pause_cycles))]
 
     # stimulus
     runs = {}
@@ -349,6 +474,18 @@ def main():
                     f"+cycle_limit={cycle_limit}"]
         runs[frame] = (plusargs, args.out / f"{name}.log", configs, len(entries))
 
+    # The limit lets every row wait for the pause, so the old line period still finishes.
+    for case in pause_cases:
+        entries, configs, pixels_in, pixels_out = pause_stimulus(case)
+        name = f"passes_{case.passes}_{case.case}_pause_{case.cycles}"
+        hex_file = args.out / f"{name}.hex"
+        hex_file.write_text("".join(f"{entry:05x}\n" for entry in entries))
+        period = PAUSE_WIDTH + PAUSE_GAP + case.cycles
+        cycle_limit = (pixels_out // PAUSE_WIDTH + 4 * (4 + case.passes)) * period + 1000
+        plusargs = [f"+stimulus={hex_file}", f"+words={len(entries)}", f"+pixels={pixels_in}",
+                    f"+outputs={pixels_out}", f"+cycle_limit={cycle_limit}"]
+        runs[case] = (plusargs, args.out / f"{name}.log", configs, len(entries))
+
     # One copy of the RTL for each P, elaborated and compiled once for all its frames
     started = time.time()
     words = max(entry_count for *_, entry_count in runs.values())
@@ -362,30 +499,33 @@ def main():
         check_common.elaborate(CHECK, folder / "src", files, folder)
         return check_common.compile_testbench(CHECK, folder, "latency", bench)
 
-    def simulate(frame):
-        plusargs, log, *_ = runs[frame]
-        return run(["vvp", "-n", str(simulations[frame.passes]), *plusargs], log, 900)
+    def simulate(key):
+        plusargs, log, *_ = runs[key]
+        return run(["vvp", "-n", str(simulations[key.passes]), *plusargs], log, 900)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        builds = sorted({frame.passes for frame in frames})
+        builds = sorted({key.passes for key in runs})
         simulations = dict(zip(builds, pool.map(build, builds)))
-        codes = dict(zip(frames, pool.map(simulate, frames)))
+        codes = dict(zip(frames + pause_cases, pool.map(simulate, frames + pause_cases)))
 
     # figures of every frame
     results = {}
     failures = 0
-    for frame, (_, log, configs, _) in runs.items():
+    for key, (_, log, configs, _) in runs.items():
         text = log.read_text()
         transfers = parse(text)
-        if codes[frame] != 0 or not re.search(r"^DONE ", text, re.MULTILINE):
-            results[frame] = (None, [f"the simulation did not finish (see {log})"])
+        if codes[key] != 0 or not re.search(r"^DONE ", text, re.MULTILINE):
+            results[key] = (None, [f"the simulation did not finish (see {log})"])
         elif transfers is None:
-            results[frame] = (None, [f"unreadable transfer lines (see {log})"])
+            results[key] = (None, [f"unreadable transfer lines (see {log})"])
+        elif isinstance(key, Pause):
+            stream, problem = pause_stream(key, configs, transfers)
+            results[key] = (stream, [f"{problem} (see {log})"] if problem else [])
         else:
-            figures, problems = judge(frame, configs, transfers)
+            figures, problems = judge(key, configs, transfers)
             if figures is None:
                 problems = [f"{problems[0]} (see {log})"]
-            results[frame] = (figures, problems)
+            results[key] = (figures, problems)
 
     # bound
     if bound_frames:
@@ -436,6 +576,31 @@ def main():
         print(("FAIL " if problems else "") + f"{label}: raw_tready high again after {figures['reopen']}, last "
               f"pixel out after {figures['drain']}" + "".join(f"; {problem}" for problem in problems))
         failures += bool(problems)
+
+    # pause of the source
+    if pause_cases:
+        print(f"Pause cases, {PAUSE_WIDTH}-pixel rows with a {PAUSE_GAP}-cycle gap, a {args.pause_cycles}-cycle pause, "
+              f"rgb_tready high")
+    for passes in args.pause:
+        case = Pause(passes, "last_row", args.pause_cycles)
+        label = f"P = {passes}, pause before the last row"
+        stream, problems = results[case]
+        if stream is None:
+            body, passed = problems[0], False
+        else:
+            body, passed = judge_last_row(case, *stream)
+        print(f"{'PASS' if passed else 'FAIL'} {label}: {body}")
+        failures += not passed
+
+        label = f"P = {passes}, pause before an early start"
+        (reference, reference_problems), (paused, paused_problems) = (
+            results[Pause(passes, "early_start", cycles)] for cycles in (0, args.pause_cycles))
+        if reference is None or paused is None:
+            body, passed = (reference_problems + paused_problems)[0], False
+        else:
+            body, passed = judge_early_start(reference, paused)
+        print(f"{'PASS' if passed else 'FAIL'} {label}: {body}")
+        failures += not passed
 
     print(f"Run time {time.time() - started:.0f} s")
     if failures:

@@ -38,8 +38,8 @@ $(error CHECKS_STAGE is $(CHECKS_STAGE), and must be place, cts, final or eco)
 endif
 
 CHECKS_ALL := check-floorplan check-floorplan-negative check-reset-x check-reset-x-negative check-latency check-latency-negative \
-	check-latency-pacing-negative check-slvt check-slvt-negative check-fanout check-fanout-negative \
-	check-scan-shift check-scan-shift-negative \
+	check-latency-pacing-negative check-latency-pause-negative check-slvt check-slvt-negative \
+	check-fanout check-fanout-negative check-scan-shift check-scan-shift-negative \
 	check-clock-tree check-clock-tree-negative check-scan-enable check-scan-enable-negative eco-negative
 
 .PHONY: check-all $(CHECKS_ALL)
@@ -57,9 +57,10 @@ check-reset-x-negative:
 	grep -q '^FAIL rgb_tvalid is unknown' $(CHECKS_BUILD)/reset_x_bad.log
 	@echo "check_reset_x rejected the bad input as expected"
 
-# latency on the RTL: the bound at widths other than 512, and equal rows at P = 1 and 3
+# latency on the RTL: the bound at widths other than 512, and equal rows and the pause cases at P = 1 and 3
 check-latency:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency --pacing 1 3 --jobs 4
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency --pacing 1 3 --pause 1 3 \
+	  --jobs 4
 
 # frame-end figures for the documents, at every P; not a check
 .PHONY: latency-frame-end
@@ -84,6 +85,21 @@ check-latency-pacing-negative:
 	  echo "check_latency passed the RTL with unpaced flush rows"; exit 1; \
 	fi
 	grep -q '^FAIL P = 1, gap 16: pixels not at the [0-9]* cycles of pixel (0, 1): row ' $(CHECKS_BUILD)/latency_unpaced.log
+	@echo "check_latency rejected the bad input as expected"
+
+# pause cases with the old line period, that of the frame's last row from the port; a 250-cycle pause
+# keeps the slow zero rows of the early start short
+check-latency-pause-negative:
+	mkdir -p $(CHECKS_BUILD)/latency_pause_bad
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_pause_bad --widths \
+	  --pause 1 --pause-cycles 250 --jobs 4 --patch $(CHECKS_CASES)/latency_last_period.patch \
+	  > $(CHECKS_BUILD)/latency_pause_bad/check.log 2>&1; then \
+	  echo "check_latency passed the RTL whose line period is the last one from the port"; exit 1; \
+	fi
+	grep -q '^FAIL P = 1, pause before the last row: row delays .*; rows [0-9, ]* taken before the pause leave neither' \
+	  $(CHECKS_BUILD)/latency_pause_bad/check.log
+	grep -q '^FAIL P = 1, pause before an early start: pixel (0, 0) leaves [0-9]* cycles .*; [0-9]* of [0-9]* pixels' \
+	  $(CHECKS_BUILD)/latency_pause_bad/check.log
 	@echo "check_latency rejected the bad input as expected"
 
 # SLVT share
