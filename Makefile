@@ -63,7 +63,7 @@ signoff: eco
 	rm -f $(foreach part,full checks handoff,build/signoff/$(part).status)
 	-$(MAKE) --no-print-directory -j 3 $(SIGNOFF_PARTS)
 	tail -n 1 build/signoff/full.log
-	tail -n 18 build/signoff/checks.log
+	tail -n 21 build/signoff/checks.log
 	tail -n 3 build/signoff/handoff.log
 	for part in full checks handoff; do test "$$(cat build/signoff/$$part.status)" = 0 || exit 1; done
 
