@@ -38,11 +38,9 @@ set pixel [at_mean_arrival pix_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # scan enable: of its loads only the clock gates' SE pins are left free, and every clock gate is in the
-# pixel domain, so it is timed on pix_clk. It changes from 100 ps to 3.0 ns after a shift clock edge:
-# the scan flops nearest the port need the 100 ps for hold at their SE pins (make check-scan-enable
-# times those pins with this window).
+# pixel domain, so it is timed on pix_clk
 set_input_delay {*}$pixel -max 3000 [get_ports scan_en]
-set_input_delay {*}$pixel -min 100 [get_ports scan_en]
+set_input_delay {*}$pixel -min 0 [get_ports scan_en]
 
 # pixel chains
 set_input_delay {*}$pixel -max 3000 [get_ports {scan_pix_in[*]}]
