@@ -169,7 +169,9 @@ last pixel of a frame               edge t + 1 until the frame's last pixel has 
                                     period for each flush row (integration notes, "Raw stream
                                     timing")
 early frame start                   edge t + 1 until the frame in progress has been completed and
-                                    its last pixel has entered the output FIFO
+                                    its last pixel has entered the output FIFO. With rgb_tready
+                                    high, the next word can be taken from the second edge after
+                                    that pixel has left the block
 ==================================  ==============================================================
 
 The second is a word that the engine cannot use at once, because its input

@@ -148,6 +148,7 @@ module biebrza_dms_tb;
   bit          port_known = 1'b0;
   bit          ready_before = 1'b0;
   int          take_edge = -1000;
+  int          out_edge = -1000;
   int          stop_edge = -1000;
   int          config_edge = -1000;
   bit          last_take_stops = 1'b0;
@@ -456,6 +457,7 @@ module biebrza_dms_tb;
         miss($sformatf("frame %0d row %0d column %0d left %0d cycles after it was taken at the port, bound %0d",
                        frame_index, row_index, column_index, latency, deadline[pixels_out] - taken_edge[pixels_out]));
     end
+    out_edge = target;
     if (expected[38]) begin
       if (row_end_out >= 0 && target - row_end_out > line_cycles) begin
         line_cycles = target - row_end_out;
@@ -935,7 +937,8 @@ module biebrza_dms_tb;
 
   // A frame start inside a frame closes the port until the frame in progress is complete and the
   // held pixel has started the next. So the word after it is taken only once at most 17 pixels of
-  // the completed frame are still inside (the output FIFO and the output register).
+  // the completed frame are still inside (the output FIFO and the output register), and with
+  // rgb_tready high not before the second edge after the last of them has left.
   task automatic early_start_stall(int count);
     int index;
     int first;
@@ -946,11 +949,14 @@ module biebrza_dms_tb;
     taken_at = take_edge;
     first = frame_first_pixel(starts_taken);
     while (source_index == index + 1 && source_index < word_count) tick();
-    $display("frame start inside a frame at edge %0d, next word at edge %0d, %0d of the %0d pixels before it out",
-             taken_at, take_edge, pixels_out, first);
+    $display("frame start inside a frame at edge %0d, next word at edge %0d, %0d of the %0d pixels before it out, the last at edge %0d",
+             taken_at, take_edge, pixels_out, first, out_edge);
     if (pixels_out + 17 < first)
       miss($sformatf("word after a frame start inside a frame taken %0d edges later, with %0d of %0d pixels out",
                      take_edge - taken_at, pixels_out, first));
+    if (pixels_out >= first && take_edge - out_edge < 2)
+      miss($sformatf("word after a frame start inside a frame taken %0d edge after the completed frame's last pixel left",
+                     take_edge - out_edge));
   endtask
 
   // A fabric reset in mid-row leaves the port alone: a word is offered at the first pix_clk edge
