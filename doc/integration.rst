@@ -192,8 +192,7 @@ counted from the mean clock arrival at the block's registers. An input budget
 of 450 ps means the neighbour's data reaches our pin at most 450 ps after that
 edge. An output budget of 400 ps means our data reaches the pin early enough
 to leave the neighbour 400 ps before the next edge, so at 600 ps minus the
-uncertainty. Every minimum delay is 0 ps, except scan_en's in shift mode
-(100 ps, below). Every input is driven by a BUFx2 in
+uncertainty. Every minimum delay is 0 ps. Every input is driven by a BUFx2 in
 the constraints, the clock pins too, and every output drives 10 fF.
 
 =================================  =========  ==========  ==========  ==========  =================
@@ -215,18 +214,17 @@ is clocked. scan_en is then timed on pix_clk to the clock gates' SE pins,
 because every clock gate is in the pixel domain. Its delay to the scan flops'
 SE pins is not timed by sign-off in either mode.
 
-In shift mode the tester must change scan_en between 100 ps and 3.0 ns after
-a shift clock edge, counted like every budget from the mean clock arrival at
-the registers, and keep it steady until the next change. The shift-mode
-constraints give scan_en these as its minimum and maximum input delays, and
-the hand-off's shift-mode port constraints carry them. scan_en reaches about
-19,900 SE pins through a long buffer chain, so a change takes several
-nanoseconds to settle at SS. A few scan flops sit close enough to the port
-that a change right at the edge would break their hold, hence the 100 ps. The
-scan enable check (``make check-scan-enable``) times scan_en in the window of
-the shift-mode constraints to every scan flop and clock gate SE pin at SS and
-FF on the routed database. In shift mode the functional ports keep their
-budgets.
+In shift mode the tester may change scan_en from the shift clock edge up to
+3.0 ns after it, counted like every budget from the mean clock arrival at the
+registers, and must keep it steady until the next change. scan_en reaches
+about 19,900 SE pins through a long buffer chain, so a change takes several
+nanoseconds to settle at SS. The scan flops nearest the port would miss hold
+at their SE pins with a change right at the edge, so the ECO stage times
+scan_en to every SE pin in shift mode and puts hold buffers ahead of those
+pins. The scan enable check (``make check-scan-enable``) times scan_en in the
+window of the shift-mode constraints to every scan flop and clock gate SE pin
+at SS and FF on the routed database. In shift mode the functional ports keep
+their budgets.
 
 The raw inputs now go to a register slice at the port, so raw_tvalid,
 raw_tuser, raw_tlast and raw_tdata load registers only. In the release 1.0

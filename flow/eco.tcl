@@ -35,6 +35,14 @@ set slew_swaps [eco_swap_slew]
 puts "ECO threshold swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
 eco_figures "func swapped" $::env(LOG_DIR)/7_eco_repair_swapped.tsv
 
+# scan_en at the SE pins. The shift sessions time it from the shift edge, and its hold paths are the
+# same in func, so this session frees it for the hold repair below. It is launched on pix_clk alone,
+# as in shift mode, and its setup belongs to the shift period, as does the SI pins'.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [eco_scan_flop_pins SI]
+
 # what the swaps leave needs new wiring
 set clock_pins [eco_clock_slew_violators $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK_SLEW_PS)]
 set slew_pins [eco_slew_violators]
@@ -208,6 +216,7 @@ if {$routed} {
   puts "ECO wiring: nothing to wire after the swaps, which keep every shape."
 }
 check_placement
+set_case_analysis 0 [get_ports scan_en]
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/7_eco.sdc

@@ -11,6 +11,16 @@ proc eco_load_design {odb spef mode} {
   set ::clock_tree_built 1
   read_sdc $::env(DMS_ROOT)/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # Shift mode times scan_en to every SE pin, as the scan enable check does, where sign-off holds the
+  # scan flops' SE pins at 1.
+  if {$mode eq "shift"} {
+    unset_case_analysis [eco_scan_flop_pins SE]
+  }
+}
+
+proc eco_scan_flop_pins {name} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == $name"]
 }
 
 proc eco_read_parasitics {spef} {
