@@ -344,3 +344,40 @@ macros over the core.
      - 111,932
      - 16,776
      - ``16_reset_pacing_shift.rst``
+   * - fan-a
+     - 62f6d66
+     - ``make eco`` from a clean clone, then ``make signoff RECORD=1`` at
+       ab73bf3; sign-off's SDC check refused scan_en's 100 ps minimum in
+       shift mode
+     - +18.3 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 beyond a stock block's
+     - 114,372
+     - 16,973
+     - ``17_pause_fanout_scan_enable.rst``
+   * - fan-b
+     - 62f6d66
+     - global route, built again beside ``fan-a``: equal to it through the
+       clock tree
+     - +10.1 (flow, global route)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     -
+     -
+     - ``17_pause_fanout_scan_enable.rst``
+   * - fan-c
+     - 80b731c
+     - ``make final`` from a clean clone, then ``make eco`` and ``make signoff
+       RECORD=1`` at 25aef3c; SIGNOFF PASS, every project check passed
+     - +18.5 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 beyond a stock block's (sign-off PASS)
+     - 114,373
+     - 16,973
+     - ``17_pause_fanout_scan_enable.rst``
