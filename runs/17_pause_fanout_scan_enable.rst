@@ -138,7 +138,8 @@ the hand-off's ``latency.md`` 2,683, 1,123 and 443 cycles at widths 512, 200
 and 64. The only mutant left is 18, as in release 1.0. Short excerpts of
 ``fan-c``'s sign-off timing and IR reports and of its global-route and final
 logs are in ``17_pause_fanout_scan_enable_reports.txt``
-(``scripts/report_excerpts.py``). The layout picture in the README is
+(``scripts/report_excerpts.py``), and those of ``fan-a`` in
+``17_pause_fanout_scan_enable_reports_fan_a.txt``. The layout picture in the README is
 ``fan-c``'s.
 
 Not run
