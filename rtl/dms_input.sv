@@ -2,14 +2,16 @@
 // classified in the cycle the unit takes it from the slice: configuration words go to the
 // pending registers and queue an echo, pixels are framed into rows of the active width,
 // and the unit adds the padding, the border gap after each row, the flush rows and the
-// drain itself. A row that the unit makes (a flush row, or a zero row that completes a frame
-// cut short by an early start) begins one line period after the row before it, the period
-// being the fewest cycles between the starts of two consecutive rows of the frame from the
-// port, so that every row of a steady frame leaves the same number of cycles after it
-// entered, and a pause of the source delays the rows after it by the pause alone. Slots wait
-// in a two-entry queue that the pipeline empties by one on every advance, so a word taken
-// while the advance enable falls is kept. The slot valid and the pattern phase leave in
-// several register copies, each for its own share of the loads behind them.
+// drain itself. A flush row that ends a whole frame begins one line period after the row
+// before it, the period being the fewest cycles between the starts of two consecutive rows of
+// the frame from the port, so that every row of a steady frame leaves the same number of
+// cycles after it entered, and a pause of the source delays the rows that wait through it by
+// the pause alone. In a frame cut short by an early start every such period may hold a pause,
+// so the zero rows that complete it and its flush rows follow one another as closely as the
+// border slots allow. Slots wait in a two-entry queue that the pipeline empties by one on
+// every advance, so a word taken while the advance enable falls is kept. The slot valid and
+// the pattern phase leave in several register copies, each for its own share of the loads
+// behind them.
 module dms_input #(
   parameter int CLEANUP_PASSES = 2
 ) (
@@ -359,11 +361,13 @@ module dms_input #(
       end
     end
 
-    // Early frame start: keep the pixel and complete the frame in progress
+    // Early frame start: keep the pixel and complete the frame in progress, its zero rows and
+    // flush rows unpaced
     if (hold) begin
       held_next = 1'b1;
       abort_next = 1'b1;
       state_next = FILL;
+      line_period_next = '0;
     end
 
     // Pixel (0, 0), from the port or held back by an early start

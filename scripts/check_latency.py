@@ -28,15 +28,17 @@ FRAME_END_WIDTHS = (32, 512)
 FRAME_END_ROWS = 16
 FRAME_END_GAP = 16
 
-# frames of the pause cases, the second cut short by an early start
+# frames of the pause cases: a whole frame, and frames cut short by an early start in row 4 or in row 1, the pause
+# ahead of the row cut short, each case run with the pause and without it as the reference
 PAUSE_CYCLES = 1000
 PAUSE_WIDTH = 32
 PAUSE_GAP = 16
 PAUSE_ROWS = 10
 CUT_ROWS = 40
-CUT_ROWS_TAKEN = 4
 CUT_COLUMNS_TAKEN = 10
 NEXT_ROWS = 8
+Cut = namedtuple("Cut", "rows idle")
+CUTS = {"cut_row_4": Cut(4, 0), "cut_row_1": Cut(1, 4)}
 
 Frame = namedtuple("Frame", "passes width rows gap echo")
 Pause = namedtuple("Pause", "passes case cycles")
@@ -226,16 +228,18 @@ def pause_stimulus(case):
         pixels = 2 * PAUSE_WIDTH * PAUSE_ROWS
         return entries, 2, pixels, pixels
 
-    # early start
+    # early start: whole rows, the pause, the first pixels of the next row, a few idle cycles, and the new frame
+    cut = CUTS[case.case]
     entries.append(CONFIG | 1 << 13 | CUT_ROWS)
-    for row in range(CUT_ROWS_TAKEN):
+    for row in range(cut.rows):
         entries.extend(row_entries(PAUSE_WIDTH, PAUSE_GAP, row == 0))
     entries.extend([IDLE] * case.cycles)
     entries.extend(row_entries(PAUSE_WIDTH, 0)[:CUT_COLUMNS_TAKEN])
+    entries.extend([IDLE] * cut.idle)
     entries.append(CONFIG | 1 << 13 | NEXT_ROWS)
     for row in range(NEXT_ROWS):
         entries.extend(row_entries(PAUSE_WIDTH, PAUSE_GAP, row == 0))
-    pixels = (CUT_ROWS_TAKEN + NEXT_ROWS) * PAUSE_WIDTH + CUT_COLUMNS_TAKEN
+    pixels = (cut.rows + NEXT_ROWS) * PAUSE_WIDTH + CUT_COLUMNS_TAKEN
     return entries, 3, pixels, (CUT_ROWS + NEXT_ROWS) * PAUSE_WIDTH
 
 
@@ -379,20 +383,36 @@ def judge_last_row(case, taken, left, changes):
     return body + "".join(f"; {problem}" for problem in problems), not problems
 
 
-def judge_early_start(reference, paused):
-    """Return the line for a frame started early after a pause, and whether it passes."""
-    first = CUT_ROWS_TAKEN * PAUSE_WIDTH + CUT_COLUMNS_TAKEN
+def judge_cut(case, reference, paused):
+    """Return the line for a frame cut short after a pause and the frame started early, and whether it passes.
+
+    Each pixel is compared with the same pixel of the reference run, which has no pause. A pixel taken before
+    the pause may leave up to the pause later; the pixels taken after it, those of the row cut short and
+    those of the new frame, leave as in the reference.
+    """
+    cut = CUTS[case.case]
+    before = cut.rows * PAUSE_WIDTH
+    first = before + CUT_COLUMNS_TAKEN
     (taken, left, _), (reference_taken, reference_left, _) = paused, reference
     start = CUT_ROWS * PAUSE_WIDTH
-    latencies = [out - entered for entered, out in zip(taken[first:], left[start:])]
-    expected = [out - entered for entered, out in zip(reference_taken[first:], reference_left[start:])]
-    late = sum(latency != steady for latency, steady in zip(latencies, expected))
-    body = f"pixel (0, 0) leaves {latencies[0]} cycles after it entered, {expected[0]} without the pause"
+    outputs = list(range(first)) + list(range(start, start + NEXT_ROWS * PAUSE_WIDTH))
+    latencies = [left[out] - entered for entered, out in zip(taken, outputs)]
+    expected = [reference_left[out] - entered for entered, out in zip(reference_taken, outputs)]
+    delays = [latency - steady for latency, steady in zip(latencies, expected)]
+    rows = "row 0" if cut.rows == 1 else f"rows 0 to {cut.rows - 1}"
+    spread = f"{min(delays[:before])}" if len(set(delays[:before])) == 1 else \
+        f"{min(delays[:before])} to {max(delays[:before])}"
+    body = (f"{rows} {'leaves' if cut.rows == 1 else 'leave'} {spread} cycles later than without the pause; pixel (0, 0) of the new frame leaves "
+            f"{latencies[first]} cycles after it entered, {expected[first]} without the pause")
+    problems = []
+    if not all(0 <= delay <= case.cycles for delay in delays[:before]):
+        problems.append(f"{rows}, taken before the pause, not within {case.cycles} cycles of the reference")
+    late = sum(delay != 0 for delay in delays[before:])
     if late:
-        return body + f"; {late} of {len(latencies)} pixels of the new frame not as without the pause", False
-    others = sorted(set(latencies[1:]))
-    spread = str(others[0]) if len(others) == 1 else f"{others[0]} to {others[-1]}"
-    return body + f", the other pixels of the new frame {spread} as without it", True
+        problems.append(f"{late} of {len(delays) - before} pixels taken after the pause not as without it")
+    else:
+        body += "; the pixels taken after the pause as without it"
+    return body + "".join(f"; {problem}" for problem in problems), not problems
 
 
 def main():
@@ -414,8 +434,8 @@ def main():
                         help=f"cleanup passes for the frame-end figures, at widths "
                              f"{' and '.join(map(str, FRAME_END_WIDTHS))}")
     parser.add_argument("--pause", type=int, nargs="*", default=[], metavar="P",
-                        help="cleanup passes for the pause cases, a pause ahead of a frame's last row and ahead of "
-                             "an early frame start")
+                        help="cleanup passes for the pause cases, a pause ahead of a frame's last row, and ahead of "
+                             "row 4 or row 1 of a frame that an early start cuts short in that row")
     parser.add_argument("--pause-cycles", type=int, default=PAUSE_CYCLES, help="idle cycles of the pause")
     parser.add_argument("--jobs", type=int, default=2, help="simulations run at once")
     args = parser.parse_args()
@@ -457,9 +477,9 @@ def main():
                   for passes in args.frame_end for width in FRAME_END_WIDTHS]
     frames = sorted(set(bound_frames + pacing_frames + end_frames),
                     key=lambda frame: -(frame.rows + 4 + frame.passes) * (frame.width + frame.gap))
-    pause_cases = [Pause(passes, case, cycles) for passes in args.pause
-                   for case, cycles in (("last_row", args.pause_cycles), ("early_start", 0),
-                                        ("early_start", args.pause_cycles))]
+    pause_cases = [Pause(passes, "last_row", args.pause_cycles) for passes in args.pause]
+    pause_cases += [Pause(passes, cut, cycles) for passes in args.pause for cut in CUTS
+                    for cycles in (0, args.pause_cycles)]
 
     # stimulus
     runs = {}
@@ -592,15 +612,17 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} {label}: {body}")
         failures += not passed
 
-        label = f"P = {passes}, pause before an early start"
-        (reference, reference_problems), (paused, paused_problems) = (
-            results[Pause(passes, "early_start", cycles)] for cycles in (0, args.pause_cycles))
-        if reference is None or paused is None:
-            body, passed = (reference_problems + paused_problems)[0], False
-        else:
-            body, passed = judge_early_start(reference, paused)
-        print(f"{'PASS' if passed else 'FAIL'} {label}: {body}")
-        failures += not passed
+        for cut, (cut_rows, _) in CUTS.items():
+            label = f"P = {passes}, pause before row {cut_rows} of a frame cut short in row {cut_rows}"
+            case = Pause(passes, cut, args.pause_cycles)
+            (reference, reference_problems), (paused, paused_problems) = (
+                results[case._replace(cycles=cycles)] for cycles in (0, args.pause_cycles))
+            if reference is None or paused is None:
+                body, passed = (reference_problems + paused_problems)[0], False
+            else:
+                body, passed = judge_cut(case, reference, paused)
+            print(f"{'PASS' if passed else 'FAIL'} {label}: {body}")
+            failures += not passed
 
     print(f"Run time {time.time() - started:.0f} s")
     if failures:

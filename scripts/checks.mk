@@ -87,10 +87,10 @@ check-latency-pacing-negative:
 	grep -q '^FAIL P = 1, gap 16: pixels not at the [0-9]* cycles of pixel (0, 1): row ' $(CHECKS_BUILD)/latency_unpaced.log
 	@echo "check_latency rejected the bad input as expected"
 
-# pause cases with the old line period, that of the frame's last row from the port; a 250-cycle pause
-# keeps the slow zero rows of the early start short
+# pause cases on two bad input units, with a 250-cycle pause: one whose line period is that of the frame's
+# last two row starts, and one that keeps the line period through an early start
 check-latency-pause-negative:
-	mkdir -p $(CHECKS_BUILD)/latency_pause_bad
+	mkdir -p $(CHECKS_BUILD)/latency_pause_bad $(CHECKS_BUILD)/latency_cut_bad
 	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_pause_bad --widths \
 	  --pause 1 --pause-cycles 250 --jobs 4 --patch $(CHECKS_CASES)/latency_last_period.patch \
 	  > $(CHECKS_BUILD)/latency_pause_bad/check.log 2>&1; then \
@@ -98,8 +98,13 @@ check-latency-pause-negative:
 	fi
 	grep -q '^FAIL P = 1, pause before the last row: row delays .*; rows [0-9, ]* taken before the pause leave neither' \
 	  $(CHECKS_BUILD)/latency_pause_bad/check.log
-	grep -q '^FAIL P = 1, pause before an early start: pixel (0, 0) leaves [0-9]* cycles .*; [0-9]* of [0-9]* pixels' \
-	  $(CHECKS_BUILD)/latency_pause_bad/check.log
+	if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_cut_bad --widths \
+	  --pause 1 --pause-cycles 250 --jobs 4 --patch $(CHECKS_CASES)/latency_cut_period.patch \
+	  > $(CHECKS_BUILD)/latency_cut_bad/check.log 2>&1; then \
+	  echo "check_latency passed the RTL that keeps the line period through an early start"; exit 1; \
+	fi
+	grep -q '^FAIL P = 1, pause before row 1 of a frame cut short in row 1: row 0 leaves .*; [0-9]* of [0-9]* pixels taken after the pause not as without it' \
+	  $(CHECKS_BUILD)/latency_cut_bad/check.log
 	@echo "check_latency rejected the bad input as expected"
 
 # SLVT share
