@@ -349,9 +349,9 @@ others. In the testbench's workload run (W = 512, 16-cycle gaps) no output row
 leaves more than 528 cycles after the one before (``signoff`` bench run
 ``slice-fix/bench2``).
 
-The flush rows follow each other at the frame's own line period L, the fewest
-cycles between the starts of two consecutive rows of the frame, so the flush and drain take one line
-period a row. With rgb_tready high, a 16-cycle gap and no configuration word
+The flush rows of a whole frame follow each other at the frame's own line
+period L, the fewest cycles between the starts of two consecutive rows of the
+frame, so the flush and drain take one line period a row. With rgb_tready high, a 16-cycle gap and no configuration word
 inside the frame, the last pixel leaves (4 + P) (L + 5) + 14 cycles after the
 edge that took it, and the port reopens one edge later
 (``make latency-frame-end``):
@@ -368,10 +368,14 @@ P      W       L      last pixel out (cycles)   raw_tready high (cycles)
 =====  ======  =====  ========================  =========================
 
 A line period over 4,095 cycles paces the flush rows at 4,095. A frame cut
-short by an early frame start is completed with zero rows at the same pace. A
-pause of the source delays the rows that wait through it by the pause, and
-the rows after it, the flush rows and a frame started after it keep their
-latency (``make check-latency``).
+short by an early frame start is not paced, because each period that it has
+shown may hold a pause: the zero rows that complete it and its flush rows
+each begin as soon as the border slots of the row before have passed, so its
+rows leave sooner than those of a steady frame. A pause of the source delays
+the rows that wait through it by the pause, and the rows after it, the flush
+rows and a frame started after it keep their latency (``make check-latency``,
+with a 1,000-cycle pause ahead of a whole frame's last row and ahead of the
+row in which an early start cuts a frame short, row 1 or row 4).
 
 When the tone block holds rgb_tready low, the block still takes up to two
 words that it cannot use yet, and keeps them in order. A source that stops

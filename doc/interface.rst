@@ -113,8 +113,9 @@ no raw_tlast on W-1        long row: the row ends at W-1, and the pixels that fo
                            dropped up to and including the next one with raw_tlast
 raw_tuser[0] in a frame    early frame start: the pixel is taken and held, the frame in
                            progress is completed with pixels of value 0 (rest of the row
-                           and all remaining rows), and once that frame's last pixel has
-                           entered the output FIFO the held pixel starts the next frame.
+                           and all remaining rows, unpaced, see below), and once that
+                           frame's last pixel has entered the output FIFO the held pixel
+                           starts the next frame.
                            This also applies while a long row's pixels are being dropped
 =========================  =================================================================
 
@@ -123,10 +124,13 @@ of the row in every unit. raw_tready is low for 4 + P + 2 cycles after the
 row's last pixel, so a gap of at least 4 + P + 2 cycles (7 with P = 1) keeps
 the source at full rate, and a 16-cycle gap does so with room to spare. After
 the last row of a frame, the engine runs 4 + P flush rows of its own, each
-one line period after the row before, and then keeps advancing until the frame's last pixel has entered the output FIFO.
-raw_tready is low meanwhile. The line period here is the shortest time
-between the starts of two consecutive rows of the frame, so a pause of the
-source does not slow the flush.
+one line period after the row before, and then keeps advancing until the
+frame's last pixel has entered the output FIFO. raw_tready is low meanwhile.
+The line period here is the shortest time between the starts of two
+consecutive rows of the frame, so a pause of the source does not slow the
+flush. A frame cut short by an early frame start is not paced: every period
+that it has shown may hold a pause, so its rows of value 0 and its flush rows
+each begin as soon as the border slots of the row before have passed.
 
 raw_tready
 ~~~~~~~~~~

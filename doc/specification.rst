@@ -117,10 +117,10 @@ and the runs record it. These are the changes since the freeze:
      - raw_tready and rgb_tvalid are low from just after e0 until er + 1, so
        no raw word is taken and no RGB transfer completes at e1 (interface
        specification, "Resets").
-   * - The input unit's own rows (flush rows, and the zero rows that complete
-       a frame cut short by an early frame start) begin one line period after
-       the row before, the period being measured on the frame's rows from the
-       port (next row).
+   * - The flush rows that end a whole frame begin one line period after the
+       row before, the period being measured on the frame's rows from the
+       port (next row). A frame cut short by an early frame start is not
+       paced (last row).
      - The requirement that the tone block carries line metadata through a
        matched delay. The flush rows followed each other W + 4 + P cycles
        apart, so with a steady source the last 4 + P rows of a frame left
@@ -141,6 +141,22 @@ and the runs record it. These are the changes since the freeze:
      - A pause delays the rows that wait through it by the pause alone. A
        steady frame's latency and the port's reopening after its last pixel
        stay as they were.
+   * - An early frame start clears the line period, so the zero rows that
+       complete the cut frame and its flush rows are not paced: each begins
+       as soon as the border slots of the row before have passed.
+     - The interface specification, "Throughput and latency": a pause of the
+       source delays a pixel by the pause. A frame cut short in row 1 has
+       shown one period, from row 0 to row 1, and a pause ahead of row 1 lay
+       in it, so each zero row and flush row of that frame waited the pause
+       again. With a 1,000-cycle pause at P = 1 and W = 32, the frame started
+       early left its first pixel 45,483 cycles after it was taken, against
+       2,483 without the pause (``make check-latency``).
+     - A pause ahead of the row cut short delays the rows taken before it by
+       the pause, and the pixels taken after it keep their latency. A cut
+       frame's rows leave sooner than those of a steady frame, and so does
+       the frame started early: in the case above its first pixel leaves
+       1,932 cycles after it was taken, with or without the pause. A whole
+       frame is paced as before.
 
 Pixel processing
 ----------------
@@ -347,7 +363,10 @@ period after the row before, the period being the cycles between the starts
 of two consecutive rows of the frame from the port, the fewest that the frame
 has shown so far. Every row of a steady frame then leaves the same number of
 cycles after it entered, and a pause of the source delays only the rows that
-wait through it, by the pause.
+wait through it, by the pause. A frame cut short by an early frame start is
+completed with zero rows, and neither they nor its flush rows are paced: each
+begins as soon as the border slots of the row before have passed, since every
+period that such a frame has shown may hold a pause.
 
 Window units
 ~~~~~~~~~~~~

@@ -402,7 +402,8 @@ def judge_cut(case, reference, paused):
     rows = "row 0" if cut.rows == 1 else f"rows 0 to {cut.rows - 1}"
     spread = f"{min(delays[:before])}" if len(set(delays[:before])) == 1 else \
         f"{min(delays[:before])} to {max(delays[:before])}"
-    body = (f"{rows} {'leaves' if cut.rows == 1 else 'leave'} {spread} cycles later than without the pause; pixel (0, 0) of the new frame leaves "
+    verb = "leaves" if cut.rows == 1 else "leave"
+    body = (f"{rows} {verb} {spread} cycles later than without the pause; pixel (0, 0) of the new frame leaves "
             f"{latencies[first]} cycles after it entered, {expected[first]} without the pause")
     problems = []
     if not all(0 <= delay <= case.cycles for delay in delays[:before]):

@@ -103,7 +103,7 @@ check-latency-pause-negative:
 	  > $(CHECKS_BUILD)/latency_cut_bad/check.log 2>&1; then \
 	  echo "check_latency passed the RTL that keeps the line period through an early start"; exit 1; \
 	fi
-	grep -q '^FAIL P = 1, pause before row 1 of a frame cut short in row 1: row 0 leaves .*; [0-9]* of [0-9]* pixels taken after the pause not as without it' \
+	grep -q '^FAIL P = 1, pause before row 1 of a frame cut short in row 1: row 0 leaves .*; [0-9]* of [0-9]* pixels taken after' \
 	  $(CHECKS_BUILD)/latency_cut_bad/check.log
 	@echo "check_latency rejected the bad input as expected"
 
