@@ -1,10 +1,15 @@
 # ECO stage on the routed database, included by the project Makefile after flow.mk
 
 # Slack margins (ps) under which an endpoint counts as a violation and that repair aims for. The flow
-# and sign-off agree to 0.1 ps on the same extraction, and the margins cover the nets that the stage
-# routes again.
+# and sign-off agree to 0.1 ps on the same extraction.
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN ?= 3
+
+# Repair times the nets it changes on estimated parasitics, and the routed extraction can differ by
+# more than the margin: a hold buffer that takes loads off a net also speeds up its other loads. When
+# the figures after a round still show a violation, another round starts from that round's routed
+# database and extraction, up to ECO_ROUNDS in all.
+ECO_ROUNDS ?= 3
 
 # Sign-off judges the clock slew at the register clock pins at TT only.
 ECO_CLOCK_SLEW_CORNER = typ
@@ -19,7 +24,7 @@ ECO_TRIAL_PIN ?=
 
 # Detailed routing holds about 43 GB on 12 threads.
 ECO_CORES ?= 12
-ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING) $(ECO_TRIAL_PIN),\
+ECO_KEY := $(call flow_key,$(FINAL_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_SLEW_PS) $(ECO_WIRING) $(ECO_TRIAL_PIN),\
 	$(addprefix $(FLOW_ROOT)/,flow/eco.mk flow/eco.tcl flow/eco_mode.tcl flow/eco_timing.tcl flow/eco_swap.tcl \
 	flow/eco_route.tcl flow/eco_verdict.tcl constraints/func.sdc constraints/shift.sdc))
 
@@ -40,6 +45,7 @@ for job in $$jobs; do wait $$job || exit 1; done
 endef
 
 ECO_OUTPUTS = odb def gds v sdc spef
+ECO_ROUND_OUTPUTS = odb def v sdc spef
 
 # The GDS is streamed as the stock do-gds streams 6_final.gds, with the layer map and .lyt of the
 # platform. The .lyt finds its LEFs relative to the results folder, where 7_eco.def is written.
@@ -52,13 +58,33 @@ eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
 $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/7_eco* $(FLOW_LOGS)/7_eco*
 	$(call eco_modes,before,6_final)
-	$(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
-	if grep -q '^ECO unchanged' $(FLOW_LOGS)/7_eco.log; then \
-	  for kind in $(ECO_OUTPUTS); do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done; \
-	else \
+	# Round N reads the figures of the sessions before it, writes 7_eco and its log (7_eco.log, then
+	# 7_eco_roundN.log), and both modes are timed on its output (7_eco_MODE_roundN). A round whose
+	# verdict fails leaves its database as 7_eco_roundN for the next.
+	set -o pipefail; input=6_final; figures=before; round=1; \
+	while :; do \
+	  log=7_eco; if [ $$round -gt 1 ]; then log=7_eco_round$$round; fi; \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$log \
+	    ECO_ROUND=$$round ECO_INPUT=$$input ECO_BEFORE=$$figures || exit 1; \
+	  if grep -q '^ECO unchanged' $(FLOW_LOGS)/$$log.log; then \
+	    for kind in $(ECO_OUTPUTS); do cp $(FLOW_RESULTS)/$$input.$$kind $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done; \
+	    break; \
+	  fi; \
+	  $(call eco_modes,round$$round,7_eco); \
+	  if $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_verdict.tcl RUN_LOG_NAME_STEM=7_eco_verdict_round$$round \
+	    ECO_AFTER=round$$round; then \
+	    break; \
+	  fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "The ECO stage left violations after $(ECO_ROUNDS) rounds."; exit 1; \
+	  fi; \
+	  for kind in $(ECO_ROUND_OUTPUTS); do mv $(FLOW_RESULTS)/7_eco.$$kind $(FLOW_RESULTS)/7_eco_round$$round.$$kind || exit 1; done; \
+	  input=7_eco_round$$round; figures=round$$round; round=$$((round + 1)); \
+	done
+
+	if ! grep -q '^ECO unchanged' $(FLOW_LOGS)/7_eco.log; then \
 	  set -o pipefail; \
-	  $(call eco_modes,after,7_eco); \
 	  $(FLOW_ORFS) do-klayout_tech do-klayout || exit 1; \
 	  $(FLOW_ORFS) $(addprefix print-,$(ECO_STREAM_VARIABLES)) \
 	    | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p' > $(FLOW_LOGS)/7_eco_stream.env || exit 1; \
@@ -74,9 +100,6 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	echo "mode stage corner setup_ps hold_ps setup_failing hold_failing slew_failing cap_failing hold_under_flow_margin clock_slew_failing" \
 	  | cat - $(FLOW_LOGS)/7_eco_*.tsv | column -t | tee $(FLOW_LOGS)/7_eco_summary.log
 	for kind in $(ECO_OUTPUTS); do test -s $(FLOW_RESULTS)/7_eco.$$kind || exit 1; done
-	if ! grep -q '^ECO unchanged' $(FLOW_LOGS)/7_eco.log; then \
-	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_verdict.tcl RUN_LOG_NAME_STEM=7_eco_verdict || exit 1; \
-	fi
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # The stage must stop on figures that it cannot read rather than pass the database on.

@@ -5,8 +5,15 @@ source $::env(DMS_ROOT)/flow/eco_timing.tcl
 source $::env(DMS_ROOT)/flow/eco_swap.tcl
 source $::env(DMS_ROOT)/flow/eco_route.tcl
 
+# A round reads a routed database with its extraction (ECO_INPUT, 6_final in the first round) and the
+# figures that both modes' sessions wrote on it (ECO_BEFORE), and writes 7_eco.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set before [expr {[info exists ::env(ECO_BEFORE)] ? $::env(ECO_BEFORE) : "before"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "" : "round$round-"}]
+
 # violations on sign-off terms, from both modes at every corner
-set violations [eco_violations before]
+set violations [eco_violations $before]
 
 # A trial change on a copy of the database (ECO_TRIAL_PIN, a load pin): a buffer ahead of the pin,
 # which shows the wiring step at work on a database that needs none.
@@ -16,14 +23,14 @@ if {[llength $violations] == 0 && $trial_pin eq ""} {
   puts "ECO unchanged: no slack under the margins, no slew, capacitance or clock slew violation in either mode."
   exit
 }
-puts "ECO repairs: [join $violations {, }]"
+puts "ECO repairs, round $round on $input: [join $violations {, }]"
 
 # The flow's SDC keeps the port budgets of the tree as it was built, so the stage times the design
 # with the functional mode's own constraints, as sign-off does. Shift mode shares its hold paths and
 # clock tree and has ten times the period, so one session serves both modes.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-eco_load_design $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef func
-eco_figures "func before" $::env(LOG_DIR)/7_eco_repair_before.tsv
+eco_load_design $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$input.spef func
+eco_figures "func ${tag}before" $::env(LOG_DIR)/7_eco_repair_${tag}before.tsv
 
 # Threshold swaps keep every shape, so they come first and need no routing.
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -33,7 +40,7 @@ set setup_swaps [eco_swap_setup slow $corners $setup_margin [expr {$hold_margin 
 set hold_swaps [eco_swap_hold $corners $hold_margin slow [expr {$setup_margin + 10}]]
 set slew_swaps [eco_swap_slew]
 puts "ECO threshold swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
-eco_figures "func swapped" $::env(LOG_DIR)/7_eco_repair_swapped.tsv
+eco_figures "func ${tag}swapped" $::env(LOG_DIR)/7_eco_repair_${tag}swapped.tsv
 
 # scan_en at the SE pins. The shift sessions time it from the shift edge, and its hold paths are the
 # same in func, so this session frees it for the hold repair below. It is launched on pix_clk alone,
@@ -219,7 +226,7 @@ check_placement
 set_case_analysis 0 [get_ports scan_en]
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/7_eco.sdc
+file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/7_eco.sdc
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/7_eco.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
@@ -230,7 +237,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/7_eco.spef
 eco_read_parasitics $::env(RESULTS_DIR)/7_eco.spef
-eco_figures "func routed" $::env(LOG_DIR)/7_eco_repair_after.tsv
+eco_figures "func ${tag}routed" $::env(LOG_DIR)/7_eco_repair_${tag}after.tsv
 
 if {$markers > 0} {
   utl::error FLW 748 "The ECO route left $markers violations."

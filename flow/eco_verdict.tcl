@@ -2,7 +2,9 @@
 
 source $::env(DMS_ROOT)/flow/eco_timing.tcl
 
-set violations [eco_violations after]
+# the figures of both modes' sessions on the stage's output (ECO_AFTER: after, or roundN)
+set after [expr {[info exists ::env(ECO_AFTER)] ? $::env(ECO_AFTER) : "after"}]
+set violations [eco_violations $after]
 if {[llength $violations] > 0} {
   utl::error FLW 751 "The ECO database still has endpoints under the margins or electrical violations: [join $violations {, }]"
 }
