@@ -60,6 +60,7 @@ foreach corner $corners {
   incr hold_ends [eco_failing min $corner $hold_margin]
 }
 set cap_pins [sta::max_capacitance_violation_count]
+set se_nets [eco_scan_enable_hold_nets $corners $hold_margin]
 puts "ECO left after swaps: [llength $clock_pins] clock pins over the clock slew limit, [llength $slew_pins] slew\
   and $cap_pins capacitance violators, $setup_ends setup and $hold_ends hold endpoints under the margins"
 set routed [expr {[llength $clock_pins] + [llength $slew_pins] + $cap_pins + $setup_ends + $hold_ends > 0 || $trial_pin ne ""}]
@@ -82,6 +83,7 @@ if {$routed} {
   puts "ECO repair barred from [eco_use_twinned_masters] library cells without a placed twin in every pin access pattern"
   global_route -start_incremental
   set touched [eco_move_clock_pins $clock_pins]
+  puts "ECO scan enable hold buffers: [eco_buffer_scan_enable_nets $se_nets $round] on [llength $se_nets] nets"
   if {$trial_pin ne ""} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $trial_pin] -buffer_name eco_trial_buffer \
       -net_name eco_trial_net

@@ -358,3 +358,61 @@ proc eco_use_twinned_masters {} {
   }
   return $barred
 }
+
+# Hold at the scan flops' SE pins. repair_timing times the scan_en tree's nets on its own estimates,
+# which showed misses of the routed extraction as met, and a buffer that it puts ahead of some loads
+# of a net speeds up the other loads (runs/18_cut_frame_pacing.rst). The nets that drive an SE pin
+# under the hold margin at any corner are found on the extraction, before any change.
+proc eco_scan_enable_hold_nets {corners margin} {
+  set se [dict create]
+  foreach pin [eco_scan_flop_pins SE] {
+    dict set se [get_full_name $pin] 1
+  }
+  set nets [dict create]
+  foreach corner $corners {
+    foreach end [eco_failing_ends min $corner $margin] {
+      set pin [get_property $end endpoint]
+      if {[dict exists $se [get_full_name $pin]]} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Each such net gets a buffer of its driver's cell right after the driver, so that every load of the
+# net is delayed and none is sped up. Returns the number of buffers inserted.
+proc eco_buffer_scan_enable_nets {names round} {
+  set inserted 0
+  foreach name $names {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      utl::error FLW 762 "The SE net $name has no single driving cell pin."
+    }
+    set driver [get_cells -of_objects $drivers]
+    set cell [get_property $driver ref_name]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R)$} $cell -> size flavour]} {
+      utl::error FLW 763 "The SE net $name is driven by $cell, not a buffer."
+    }
+    # a cell with a placed twin in every pin access pattern, the driver's own or the next size up
+    foreach bigger {2 3 4 5 6 8 10 12 16 24} {
+      if {![dict exists $::eco_twinned $cell] && $bigger >= $size} {
+        foreach candidate [list BUFx${bigger}_ASAP7_75t_$flavour BUFx${bigger}f_ASAP7_75t_$flavour] {
+          if {[dict exists $::eco_twinned $candidate]} {
+            set cell $candidate
+            break
+          }
+        }
+      }
+    }
+    if {![dict exists $::eco_twinned $cell]} {
+      utl::error FLW 764 "No buffer with a placed twin in every pin access pattern for the SE net $name."
+    }
+    insert_buffer -buffer_cell $cell -net $net -buffer_name eco_se_hold_${round}_$inserted \
+      -net_name eco_se_hold_net_${round}_$inserted
+    puts "ECO scan enable hold: a $cell after [get_full_name $driver] on $name"
+    incr inserted
+  }
+  return $inserted
+}
