@@ -30,6 +30,7 @@ puts "ECO repairs, round $round on $input: [join $violations {, }]"
 # clock tree and has ten times the period, so one session serves both modes.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 eco_load_design $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$input.spef func
+puts "ECO cells routed with another threshold flavour in an earlier round: [eco_record_earlier_swaps]"
 eco_figures "func ${tag}before" $::env(LOG_DIR)/7_eco_repair_${tag}before.tsv
 
 # Threshold swaps keep every shape, so they come first and need no routing.

@@ -25,6 +25,29 @@ proc eco_flavour_swap {inst flavour} {
 }
 set ::eco_swapped {}
 
+# A cell that an earlier round swapped keeps the pin access of the master it was routed with. It is
+# recorded as swapped from that master, so that it goes back to it for the route as well. Returns the
+# number of such cells.
+proc eco_record_earlier_swaps {} {
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set routed ""
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set terminal_points [$iterm getPrefAccessPoints]
+      foreach point $terminal_points {
+        set routed [[[$point getMPin] getMTerm] getMaster]
+      }
+      lappend points [[$iterm getMTerm] getName] $terminal_points
+    }
+    if {$routed ne "" && $routed ne [$inst getMaster]} {
+      dict set ::eco_swapped [$inst getName] [list $routed [$inst getPinAccessIdx] $points]
+      incr found
+    }
+  }
+  return $found
+}
+
 # The router runs on the stored pin access, so swapped cells go back to their routed masters and
 # access points for it, and take their new masters again after it. Cells that repair resized after
 # their swap keep their new footprint. Returns the new masters.
