@@ -381,3 +381,28 @@ macros over the core.
      - 114,373
      - 16,973
      - ``17_pause_fanout_scan_enable.rst``
+   * - cut-a
+     - a27853b
+     - detailed routing, cut short by the end of its session
+     - +10.1 (flow, global route)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - not run
+     -
+     -
+     - ``18_cut_frame_pacing.rst``
+   * - cut-b
+     - a27853b
+     - ``make signoff RECORD=1`` from a clean clone of 2f868ca, whose ECO
+       stage failed (9 SE pins at up to -1.0 ps at FF in shift mode); then
+       ``make eco`` and ``make signoff RECORD=1`` at 233fc50 (two ECO rounds);
+       SIGNOFF PASS, every project check passed
+     - +21.5 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 beyond a stock block's (sign-off PASS)
+     - 114,686
+     - 16,984
+     - ``18_cut_frame_pacing.rst``
