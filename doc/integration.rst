@@ -221,8 +221,9 @@ about 19,900 SE pins through a long buffer chain, so a change takes several
 nanoseconds to settle at SS. The scan flops nearest the port would miss hold
 at their SE pins with a change right at the edge, so the ECO stage times
 scan_en to every SE pin in shift mode and delays those pins with buffers on
-the scan_en tree, each right after the driver of a net that reaches them. The scan enable check (``make check-scan-enable``) times scan_en in the
-window of the shift-mode constraints to every scan flop and clock gate SE pin
+the scan_en tree, each right after the driver of a net that reaches them. The
+scan enable check (``make check-scan-enable``) times scan_en in the window of
+the shift-mode constraints to every scan flop and clock gate SE pin
 at SS and FF on the routed database. In shift mode the functional ports keep
 their budgets.
 

@@ -110,7 +110,10 @@ at FF.
 ``signoff run`` ended in SIGNOFF PASS (27 passed; lock, frozen, antenna,
 rebuilt, levels, faults and record not applicable), ``make check-all`` passed
 all 19 targets, and ``make handoff`` with ``check-views-negative`` passed.
-``runs/signoff.csv`` is this run's. ``signoff run --release`` on ``cut-b``'s build in this checkout, with the files of commit 233fc50 and this run's ``runs/signoff.csv``, ended in SIGNOFF PASS (29 passed, the lock and record checks included).
+``runs/signoff.csv`` is this run's. ``signoff run --release`` on ``cut-b``'s
+build in the working checkout, with the files of commit 9a7ae3f (the flow,
+RTL and bench of 233fc50) and this run's ``runs/signoff.csv``, ended in
+SIGNOFF PASS (29 passed, the lock and record checks included).
 
 ==================================  ===================  ===================
 Figure                              ``fan-c``            ``cut-b``
